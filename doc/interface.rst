@@ -1,0 +1,117 @@
+.. ------------------------------------------------------------------
+.. interface.rst : ports, registers and ordering rules
+.. ------------------------------------------------------------------
+
+===============================================
+Spiral-Scan Defect Detector: Interface
+===============================================
+
+1 Ports
+=======
+
+Every input except ``evt_ready`` is registered at the pin, and every output
+comes straight from a register. The following table lists the ports.
+
+=================  =====  =====  =========  ===========================================
+Port               Dir    Width  Clock      Function
+=================  =====  =====  =========  ===========================================
+``clk``            in     1      -          datapath clock, 90 MHz
+``rst_n``          in     1      async      clk-domain reset, active low
+``smp_valid``      in     1      clk        sample valid
+``smp_data``       in     12     clk        sample value, unsigned
+``smp_sot``        in     1      clk        first sample of a turn
+``smp_sof``        in     1      clk        first sample of a field
+``evt_valid``      out    1      clk        record valid
+``evt_data``       out    64     clk        defect record
+``evt_ready``      in     1      clk        receiver ready
+``reg_clk``        in     1      -          register-port clock, 25 MHz
+``reg_rst_n``      in     1      async      reg_clk-domain reset, active low
+``reg_req``        in     1      reg_clk    access request
+``reg_we``         in     1      reg_clk    1 write, 0 read
+``reg_addr``       in     8      reg_clk    word address
+``reg_wdata``      in     32     reg_clk    write data
+``reg_ack``        out    1      reg_clk    access acknowledge
+``reg_rdata``      out    32     reg_clk    read data, valid with ``reg_ack``
+``scan_mode``      in     1      static     test mode
+``scan_en``        in     1      static     scan shift enable
+``scan_in``        in     8      clk        chain inputs (chain 7 on ``reg_clk``)
+``scan_out``       out    8      clk        chain outputs (chain 7 on ``reg_clk``)
+=================  =====  =====  =========  ===========================================
+
+2 Register map
+==============
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes,
+as do bits not shown. Registers marked holding take effect at the next
+start of field after a commit. The reset value of every holding register
+is also its active value after reset.
+
+=======  ================  ======  ========  ==========  ===============================================
+Address  Name              Access  Domain    Reset       Fields
+=======  ================  ======  ========  ==========  ===============================================
+0x00     ``ID``            RO      reg_clk   0x44455431  identification
+0x01     ``BRIDGE``        RO      reg_clk   0x1         bit 0 ``core_in_reset`` (clk domain in reset)
+0x04     ``CTRL``          WO      clk       0           bit 0 ``commit``, write 1 to commit; reads 0
+0x05     ``STATUS``        RO/W1C  clk       0           see below
+0x06     ``DROPS``         RO/W    clk       0           15:0 dropped records, saturating; any write clears
+0x08     ``TURN_SAMPLES``  RW hold clk       2048        11:0 N, samples per turn, 17 to 2048
+0x09     ``FIELD_TURNS``   RW hold clk       8192        13:0 turns per field, 2 to 8192
+0x0A     ``GRID_COLS``     RW hold clk       2048        11:0 pixels per row, 16 to 2048
+0x0B     ``ARC_START``     RW hold clk       0x0008000   27:0 start arc position, 12.16
+0x0C     ``ARC_STEP``      RW hold clk       0x10000     19:0 arc step, 4.16, at least 1.0
+0x0D     ``RAD_START``     RW hold clk       0x8000      15:0 start radial weight, 0.16
+0x0E     ``RAD_STEP``      RW hold clk       0           15:0 radial step, signed 0.16
+0x0F     ``NOISE_INIT``    RW hold clk       0x0100      15:0 initial noise, 12.4
+0x10     ``NOISE_SHIFT``   RW hold clk       3           2:0 noise averaging shift
+0x11     ``THR_MULT``      RW hold clk       0x050       11:0 threshold multiple, 8.4
+0x20     ``PIT_COEF0``     RW hold clk       0           four signed 8-bit coefficients
+0x21     ``PIT_COEF1``     RW hold clk       0
+0x22     ``PIT_COEF2``     RW hold clk       0
+0x24     ``BUMP_COEF0``    RW hold clk       0
+0x25     ``BUMP_COEF1``    RW hold clk       0
+0x26     ``BUMP_COEF2``    RW hold clk       0
+=======  ================  ======  ========  ==========  ===============================================
+
+Coefficient k = a x (h+1) + b (section 2.4 of the specification) is byte
+k mod 4 of register ``*_COEF0`` + k / 4, bits 8 x (k mod 4) + 7 down to
+8 x (k mod 4). There are 3 x (h+1) coefficients per kernel (6, 9 or 12 for
+``KCOLS`` 3, 5 or 7). Bytes above the last coefficient read 0.
+
+The following table gives the ``STATUS`` bits. Sticky bits are cleared by
+writing 1.
+
+===  ==================  ======  =====================================================
+Bit  Name                Access  Set when
+===  ==================  ======  =====================================================
+0    ``commit_pending``  RO      a commit waits for the next start of field
+1    ``short_row``       W1C     a row ends with fewer than ``GRID_COLS`` pixels
+2    ``long_turn``       W1C     a turn has more than N samples
+3    ``step_error``      W1C     an ``ARC_STEP`` below 1.0 is loaded
+4    ``field_overrun``   W1C     a field has more than ``FIELD_TURNS`` turns
+5    ``drop``            W1C     a record is dropped
+6    ``in_field``        RO      a start of field has been accepted since reset
+===  ==================  ======  =====================================================
+
+Values outside the stated ranges of ``TURN_SAMPLES``, ``FIELD_TURNS`` and
+``GRID_COLS`` give unspecified records but never stop the stream.
+
+3 Register-port protocol
+========================
+
+The port follows a four-phase handshake on ``reg_clk``. The host drives
+``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``, holds
+them until ``reg_ack`` rises, then lowers ``reg_req``. The partition lowers
+``reg_ack`` after it sees ``reg_req`` low. ``reg_rdata`` is valid while
+``reg_ack`` is high after a read. The next request may start once
+``reg_ack`` is low.
+
+Accesses to 0x00 and 0x01 complete in the reg_clk domain. Every other
+access crosses to the clk domain and back.
+
+4 Event bus
+===========
+
+A record is transferred in each cycle in which ``evt_valid`` and
+``evt_ready`` are both high. While ``evt_valid`` is high and ``evt_ready``
+is low, ``evt_data`` holds and ``evt_valid`` stays high. ``evt_ready`` may
+change in any cycle and is not registered at the pin.

@@ -1,0 +1,349 @@
+.. ------------------------------------------------------------------
+.. spec.rst : defect detector partition specification
+.. ------------------------------------------------------------------
+
+=====================================================
+Spiral-Scan Surface-Defect Detector: Specification
+=====================================================
+
+1 Overview
+==========
+
+The partition ``defect_detector`` turns the spiral sample stream of one
+confocal inspection head into defect records. Samples enter at the notch
+corner of an L-shaped block. A resampler builds one grid row of uniform
+pitch per turn of the spiral, two symmetric kernels (pit and bump) slide
+over a window of five grid rows, a noise estimator keeps a local mean
+absolute deviation for every column, and every response above a programmed
+multiple of the local noise becomes a 64-bit record. Records leave through
+a 16-entry FIFO on a valid/ready event bus.
+
+The datapath and its configuration run on ``clk`` at 90 MHz (11.111 ns).
+The register port runs on ``reg_clk`` at 25 MHz, asynchronous to ``clk``.
+The partition is built in the sky130hd cell library with ten
+``sky130_sram_2kbyte_1rw1r_32x512_8`` memories. Setup is timed at
+ss_100C_1v60, hold at ss_100C_1v60 and ff_n40C_1v95, and power at
+tt_025C_1v80.
+
+The following table gives the main figures.
+
+=============================  =========================================
+Item                           Value
+=============================  =========================================
+Throughput                     one sample in and one pixel out per cycle
+Pixel rate                     90 Mpixel/s at 90 MHz (``pixel_msps``)
+Samples per turn               up to 2,048 (programmed, ``TURN_SAMPLES``)
+Grid columns                   16 to 2,048 (``GRID_COLS``)
+Window                         5 rows by ``KCOLS`` columns
+Record latency                 14 cycles with an empty FIFO, 24 at most
+Event FIFO                     16 records of 64 bits
+Cells                          about 36,000 (set by ``KCOLS``)
+Memories                       ten 512 x 32, two ports
+=============================  =========================================
+
+2 Signal processing
+===================
+
+2.1 Sample stream and turns
+---------------------------
+
+A sample is accepted in each cycle in which ``smp_valid`` is high and the
+clk domain is processing (section 5.1). ``smp_sot`` marks the first sample
+of a turn and ``smp_sof`` the first sample of a field. A sample with
+``smp_sof`` high also starts a turn, whatever ``smp_sot`` is.
+
+Within a field, turns are numbered t = 0, 1, ... and the samples of a turn
+j = 0, 1, ... . N is the programmed number of samples per turn
+(``TURN_SAMPLES``). The following rules apply to each accepted sample.
+
+* Samples with j >= N are ignored, and ``STATUS.long_turn`` is set.
+* Turns with t >= ``FIELD_TURNS`` are ignored up to the next start of
+  field, and ``STATUS.field_overrun`` is set.
+* A turn that ends with fewer than N samples is short. Its row is cut as
+  described in section 2.3.
+* Samples before the first start of field after reset are ignored.
+
+The spiral is continuous, so index N of a turn is sample 0 of the next
+turn. For the previous turn, index N is therefore the current turn's
+sample 0, which is kept in a register. For the current turn, index N is the
+first sample of the next turn, except on the last turn of a field
+(t = ``FIELD_TURNS`` - 1), where sample N-1 stands in for index N so that
+the field finishes from its own samples.
+
+2.2 Resampler
+-------------
+
+Grid row r of a field is formed during turn t = r + 1, from that turn (the
+current turn, C) and turn r (the previous turn, P). Turn 0 forms no row.
+Each row holds ``GRID_COLS`` pixels at most.
+
+Two accumulators run along the row. The arc position u has 12 integer and
+16 fraction bits. It is loaded with ``ARC_START`` at the start of the row
+and advances by ``ARC_STEP`` (4.16) after each pixel. The radial weight w
+has 16 fraction bits. It is loaded with ``RAD_START`` at the start of the
+row and advances after each pixel by ``RAD_STEP``, a signed 0.16 value.
+The sum is saturated to the range 0 to 0xFFFF.
+
+A pixel with i = floor(u) needs samples i and i+1 of both turns. It is
+issued in the cycle in which current sample i+1 is accepted, so at most
+one pixel is issued per sample. The last pixel of the last turn of a field
+(i+1 = N) is issued in the cycle after sample N-1 instead. An ``ARC_STEP``
+below 1.0 is treated as 1.0, and ``STATUS.step_error`` is set when it is
+loaded. The geometry is legal when ``ARC_START`` + (``GRID_COLS`` - 1) x
+``ARC_STEP`` is below N.
+
+With f = u[15:8] and g = w[15:8], the pixel is computed exactly as follows.
+
+.. code-block:: text
+
+   A_p = (256 - f) * P[i] + f * P[i+1]          20 bits
+   A_c = (256 - f) * C[i] + f * C[i+1]          20 bits
+   S   = (256 - g) * A_p + g * A_c              28 bits
+   pixel = (S + 32768) >> 16                    12 bits, never above 4095
+
+2.3 Short rows and missing pixels
+---------------------------------
+
+Pixels of a row are issued in column order, and a row is complete when
+``GRID_COLS`` pixels have been issued. A row ends early, with its remaining
+pixels missing, in these cases:
+
+* The current turn ends (a sample with ``smp_sot`` or ``smp_sof``
+  arrives) before the next pixel's sample i+1 has been accepted.
+* The next pixel needs a previous-turn sample that the previous turn did
+  not have, that is i+1 >= P_count where P_count < N is the number of
+  samples in the previous turn. Index N of the previous turn is always
+  present.
+
+Missing pixels are never evaluated. The count of pixels that a row holds
+travels with the row (``row_cols``), and every window that includes a
+missing pixel produces no record. A row that ends with fewer than
+``GRID_COLS`` pixels sets ``STATUS.short_row``. The missing pixels are
+always the end of a row, so one count per row describes them.
+
+2.4 Window and kernels
+----------------------
+
+The window holds the five newest grid rows r-4 to r and ``KCOLS`` columns.
+With h = (``KCOLS`` - 1) / 2, the window centred on row r-2 and column c is
+evaluated when pixel (r, c+h) is issued, if all of these hold:
+
+* r >= 4, so that the centre row is at least 2,
+* c >= h,
+* c+h is below the pixel count of each of rows r-4 to r-1.
+
+Columns within h of either end of a row therefore produce no record.
+
+Both kernels are symmetric about the centre row and the centre column. Let
+a = 0, 1, 2 be the distance from the centre row and b = 0 to h the distance
+from the centre column. The pre-add sum S[a][b] is the sum of the distinct
+pixels at row offsets +a and -a and column offsets +b and -b (one, two or
+four pixels). The response is
+
+.. code-block:: text
+
+   R = sum over a, b of K[a*(h+1) + b] * S[a][b]
+
+with K the signed 8-bit coefficients of the kernel. R fits in 26 bits,
+signed, for every ``KCOLS`` from 3 to 7.
+
+2.5 Noise estimator
+-------------------
+
+The noise state n is 16 bits per column in 12.4 fixed point. For every
+issued pixel p at (r, c), with p1 and p2 the pixels of rows r-1 and r-2 in
+column c, the new state is
+
+.. code-block:: text
+
+   if r = 0, or c >= count(r-1), or (r >= 2 and c >= count(r-2)):
+       n = NOISE_INIT
+   else:
+       m2 = 2 * p1            if r = 1
+       m2 = p1 + p2           if r >= 2
+       d  = 8 * |2 * p - m2|                      16 bits, 12.4
+       n  = n_old + ((d - n_old) >>> NOISE_SHIFT) arithmetic shift, floor
+
+n_old is the state that row r-1 left for column c. On row 0 the state is
+not read, so neither the memory's power-up contents nor a previous field
+reaches a threshold.
+
+2.6 Threshold and records
+-------------------------
+
+For the window centred on (r-2, c), n is the state just computed for
+column c in row r. With T = ``THR_MULT`` x n (8.4 times 12.4, so eight
+fraction bits), each kernel gives at most one record:
+
+* positive polarity if 256 x R > T,
+* negative polarity if -256 x R > T.
+
+The magnitude is abs(R), saturated to 2^22 - 1. When both kernels give a
+record for one window, the pit record comes first. The following table
+gives the record format.
+
+=======  ============================================
+Bits     Field
+=======  ============================================
+63:51    Grid row of the window centre (r - 2)
+50:40    Column of the window centre (c)
+39       Kernel (0 pit, 1 bump)
+38       Polarity (1 positive)
+37:16    Magnitude, saturated
+15:0     Noise estimate n, 12.4 fixed point
+=======  ============================================
+
+2.7 Latency and FIFO admission
+------------------------------
+
+Latency is counted from the cycle in which the last sample that a window
+needs is at the pins to the first cycle in which its record is on
+``evt_data`` with ``evt_valid`` high. The following table gives the stages.
+
+=============================================  ======
+Stage                                          Cycles
+=============================================  ======
+Input register                                 1
+Current-sample window and pair select          1
+Arc interpolation, both turns                  2
+Radial interpolation and rounding              2
+Pixel into column window                       1
+Symmetric pre-add                              1
+Coefficient multiply                           2
+Adder tree                                     2
+Polarity tests                                 1
+Record pack and FIFO write or output register  1
+Total                                          14
+=============================================  ======
+
+A record written into an empty FIFO goes straight into the output register.
+The last pixel of a field is issued one cycle after its sample, so the
+windows that hold it have 15 cycles. Each record ahead in the FIFO adds one
+cycle while ``evt_ready`` is high. The requirement is 24 cycles without
+back-pressure, so a record is admitted only while at most nine records are
+ahead of it.
+
+The FIFO keeps a stall flag. The flag is set at the end of any cycle with
+``evt_valid`` high and ``evt_ready`` low, and cleared at the end of any
+cycle in which the FIFO is empty, unless the first condition holds. In each
+cycle, ahead is the FIFO occupancy at the start of the cycle (output
+register included, and a record leaving in that cycle still counted), plus
+one for the bump record if the pit record of the same window was admitted.
+A record is admitted when ahead is at most 9 with the flag clear, or at
+most 15 with the flag set. Every other record is dropped, counted in
+``DROPS`` and flagged in ``STATUS.drop``. The sample stream never stalls.
+
+With the flag set, entries beyond nine absorb back-pressure. A receiver
+that stalls now and then therefore keeps the whole FIFO, and a record can
+take longer than 24 cycles only when back-pressure came before it.
+
+2.8 Start of field and configuration
+------------------------------------
+
+The host writes holding registers and then writes 1 to ``CTRL.commit``,
+which sets ``STATUS.commit_pending``. The active copy of every holding
+register is loaded at the first start of field accepted after the commit,
+and the pending bit is cleared. A commit that reaches the clk domain in the
+same cycle as a start of field is accepted takes effect at the next start
+of field. Register writes without a commit change no active value.
+
+The start of field travels down the pipeline as a marker ahead of the new
+field's first pixel. Each stage switches its active configuration,
+counters and window state when the marker reaches it, so the last windows
+of the old field finish with the old settings. Grid row 0 of a new field
+is formed only during its turn 1, so no old-field pixel is in flight by
+then.
+
+3 Memories
+==========
+
+All ten memories are ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind the
+wrapper ``sram_512x32``. Read data appears after the falling edge of the
+memory clock and is captured by a register beside the output pins on the
+next rising edge. Address, data and enables come straight from registers,
+because the macro view states an input slew limit that no cell meets.
+
+The following table gives the contents and the ports used.
+
+===========================  ===================  ==============================  ==========================================
+Instances                    Contents             Word layout                     Ports
+===========================  ===================  ==============================  ==========================================
+``u_prev_even``,             Previous turn        sample j in bank j mod 2,       port 0 writes each sample once,
+``u_prev_odd``                                    word j >> 2, half (j >> 1) & 1  port 1 reads one word of each bank a cycle
+                                                  (bits 11:0 and 27:16)
+``u_row0`` to ``u_row5``     Four previous rows   one 192-bit word holds four     port 0 only, one read and one write per
+                                                  columns of four rows            four columns
+``u_noise0``, ``u_noise1``   Noise state          one 64-bit word holds four      port 0 only, one read and one write per
+                                                  columns of 16 bits              four columns
+===========================  ===================  ==============================  ==========================================
+
+A current sample overwrites the previous-turn sample of the same index only
+when no pending or later pair read can address its word. A port 1 read and
+a port 0 write never address one word in the same cycle, because the macro
+does not define that case. Row-buffer and noise-state words are read ahead
+of their group and written back after it, and a read and a write of one
+address never fall in one cycle, down to the shortest row of 16 columns.
+Port 1 of the eight single-port memories is held idle.
+
+4 Registers
+===========
+
+The register map, the port protocol and every case in which requests meet
+are given in the interface specification (``doc/interface.rst``). Geometry,
+coefficients and thresholds are holding registers that take effect as
+described in section 2.8.
+
+5 Clocks, resets and test
+=========================
+
+5.1 Clocks and resets
+---------------------
+
+The following table gives the clocks.
+
+===========  ==============  ===============  ===============================
+Clock        Period (func)   Period (shift)   Domain
+===========  ==============  ===============  ===============================
+``clk``      11.111 ns       40 ns            datapath, memories, config
+``reg_clk``  40 ns           40 ns            register-port side of bridge
+===========  ==============  ===============  ===============================
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through ``reset_sync`` after two edges of its clock.
+
+With ``rst_n`` low, the sample stream is ignored, the FIFO is emptied,
+``evt_valid`` is low, configuration returns to its defaults, and requests
+to clk-domain registers are not acknowledged. Such a request completes
+after the reset ends. Samples are accepted from the third ``clk`` edge
+after ``rst_n`` rises, and processing starts at the first start of field
+after that.
+
+With ``reg_rst_n`` low, ``reg_ack`` is low, the register port accepts
+nothing, and an access in progress is abandoned. Such an access may or may
+not have taken effect. No register has a side effect on read, so a
+repeated access is harmless. The clk domain and the datapath run on.
+
+5.2 Register bridge
+-------------------
+
+The bridge uses a four-phase level handshake in each direction across the
+two clocks, through a two-flop synchronizer each way, so either side can
+reset alone and the pair recovers. The reg_clk side holds address, write
+data and write enable in registers that have no reset and load only when a
+new request starts with the synchronized acknowledge low, so they stay
+stable through a ``reg_rst_n`` pulse. The clk-side read-data register has
+no reset either, holds its value until the handshake completes, and is
+captured by the reg_clk side only after the synchronized acknowledge.
+
+5.3 Test
+--------
+
+There are two sign-off modes, ``func`` and ``shift``. Full scan uses eight
+chains. Chains 0 to 6 hold the clk-domain flops, balanced, and chain 7 the
+reg_clk-domain flops, so no chain crosses a clock domain. ``scan_en``
+selects shift. ``scan_mode`` bypasses the reset synchronizers and enables
+the clock gates. Both are 0 in ``func`` and 1 in ``shift``. Scan flops are
+swapped in after the floorplan and stitched by location after global
+placement, and no chain ends on a synchronizer's first stage.
+
+Clock gates use the ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp``.
