@@ -68,7 +68,9 @@ turn. For the previous turn, index N is therefore the current turn's
 sample 0, which is kept in a register. For the current turn, index N is the
 first sample of the next turn, except on the last turn of a field
 (t = ``FIELD_TURNS`` - 1), where sample N-1 stands in for index N so that
-the field finishes from its own samples.
+the field finishes from its own samples. A start-of-field sample never
+serves as index N, so a field that ends before its last programmed turn
+ends its last row short.
 
 2.2 Resampler
 -------------

@@ -1,0 +1,73 @@
+.. ------------------------------------------------------------------
+.. design_review.rst : plan review findings and their coverage
+.. ------------------------------------------------------------------
+
+===========================================
+Defect Detector Partition: Design Review
+===========================================
+
+1 First review of the plan
+==========================
+
+The plan was reviewed before design work against the requirements alone.
+Eight faults were shown, each with a failing case, and the plan was fixed
+for all of them. The following table gives each finding with the test or
+run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+===  ======================================================  ========  ===========================================  ======================================
+No.  Failing case                                            Severity  Fix                                          Covered by
+===  ======================================================  ========  ===========================================  ======================================
+1    Ten or more double-record pixels with ``evt_ready``     High      Admit a record only while at most nine are   bench ``burst``; latency assertion in
+     high queue two records a cycle against one leaving,               ahead; refused records are dropped and       every run
+     so later records leave after 25 to 31 cycles                      counted
+2    A start of field right after the old field's last       High      The start of field travels as a marker, and  bench ``fields``
+     sample switches configuration and window while the                each stage switches when it arrives
+     old field's last windows are still in flight
+3    A start of field during a reprogram of about ten        Medium    Holding registers load into the active       bench ``fields``
+     registers runs a field on a mix of settings                       copies at the first start of field after a
+                                                                       commit; a status bit shows it pending
+4    N = 2,048 with 2,048 columns at step 1.0: the last      Medium    Index N is the next turn's sample 0; u has   bench ``workload`` (``pixel_msps``);
+     pixel waits for sample 2,048, every row runs short,               12 integer bits; the geometry rule allows    model test of the last column
+     and the throughput falls to 88.6 Mpixel/s                         2,048 columns at step 1.0
+5    Noise-state memories hold unknown values after          Medium    On grid row 0 the noise state is not read    four-state reset simulation; gate-level
+     power-up, so the first threshold compares against an              and is written from the initial noise        runs from random memory contents; bench
+     unknown; columns inherit another field's noise                                                                 ``fields`` (different ``GRID_COLS``)
+6    Samples and a start of field lost after ``rst_n``       Medium    Samples are accepted from the third edge     bench ``rst_core`` and ``rst_reg``
+     rises; a retried access that took effect; cleared                 after release; an abandoned access may or
+     read data after ``rst_n`` during the acknowledge                  may not have taken effect and no register
+                                                                       has a read side effect; the read-data
+                                                                       register has no reset
+7    ``evt_ready`` registered at the pin duplicates one      Medium    ``evt_ready`` is the one input not           bench ``ready_random`` (protocol
+     record and drops another                                          registered; it drives the output register    assertion); ``evt_ready`` timing at
+                                                                       enable and read select directly              revision B's budget in the ECO sign-off
+8    FIFO and event registers 3.07 mm from the clock pin     Medium    Every clk-domain cluster within about        clock script on every routed run
+     give 3.3 to 3.8 ns of insertion against 3.5 ns                    2.5 mm of the clock pin; FIFO at the west
+                                                                       end of the detector channel
+===  ======================================================  ========  ===========================================  ======================================
+
+2 Second review of the plan
+===========================
+
+A second reading of the plan and the requirements, with nothing run,
+found five more cases. Each held for the plan, and the specification was
+settled for each before the RTL was written.
+
+===  ======================================================  ========  ===========================================  ======================================
+No.  Failing case                                            Severity  Fix                                          Covered by
+===  ======================================================  ========  ===========================================  ======================================
+9    A receiver that accepts one record in a long stall      Medium    A stall flag, set by valid with ready low    bench ``ready_random``
+     ends the back-pressure exception, so new records are              and cleared when the FIFO empties, lifts
+     refused with free entries                                         the nine-record limit to the full 16
+10   With an odd N the last pixel needs previous-turn        Medium    The current turn's sample 0 is kept in a     bench ``geometry`` (N = 2,047)
+     index N-1 and index N (the current turn's sample 0)               register and serves as previous-turn index
+     from the same bank in one cycle                                   N
+11   The last pixel of a field waits for a sample that       Medium    ``FIELD_TURNS`` and ``TURN_SAMPLES`` are     bench ``geometry`` (field ends with no
+     belongs to the next field                                         programmed; on the last turn sample N-1      further sample)
+                                                                       stands in for index N
+12   The row after a short turn interpolates with samples    Medium    The previous turn's sample count is kept;    bench ``geometry`` (short turn, then
+     from two turns earlier                                            a pixel that needs a sample beyond it is     full turns)
+                                                                       missing and ends the row
+13   A ``reg_rst_n`` pulse while the request crosses lets    Medium    The reg_clk-side address, data and write     bench ``rst_reg``
+     the clk side take a partly cleared address or data                enable registers have no reset and load
+                                                                       only when a new request starts
+===  ======================================================  ========  ===========================================  ======================================
