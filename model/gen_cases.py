@@ -504,7 +504,7 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
-    parser.add_argument("--kcols", type=int, default=5, choices=(3, 5, 7))
+    parser.add_argument("--kcols", type=int, default=7, choices=(3, 5, 7))
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a scratch folder and compare")
     arguments = parser.parse_args()
