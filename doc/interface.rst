@@ -105,8 +105,11 @@ them until ``reg_ack`` rises, then lowers ``reg_req``. The partition lowers
 ``reg_ack`` is high after a read. The next request may start once
 ``reg_ack`` is low.
 
-Accesses to 0x00 and 0x01 complete in the reg_clk domain. Every other
-access crosses to the clk domain and back.
+Accesses to 0x00 and 0x01 complete in the reg_clk domain, with
+``reg_ack`` rising at the edge after the one that samples ``reg_req``
+high. Every other access crosses to the clk domain and back. The port
+samples ``reg_req`` from the third ``reg_clk`` edge after ``reg_rst_n``
+rises, so no acknowledge rises before the fourth.
 
 4 Event bus
 ===========

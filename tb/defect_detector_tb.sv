@@ -430,6 +430,7 @@ module defect_detector_tb;
   logic        port_prev_we    = 1'b0;
   logic        port_prev_reset = 1'b1;
   logic [31:0] port_prev_rdata = 32'h0;
+  int          port_edges      = 1000;
 
   always @(posedge reg_clk) begin
     if (port_check_on) begin
@@ -445,8 +446,12 @@ module defect_detector_tb;
           fail($sformatf("reg_ack fell while reg_req was still high (address 0x%02h)", reg_addr));
         if (reg_ack && port_prev_ack && !port_prev_we && reg_rdata !== port_prev_rdata)
           fail($sformatf("reg_rdata changed while reg_ack was high (address 0x%02h)", reg_addr));
+        // The port ignores reg_req up to the third edge after reg_rst_n rises
+        if (reg_ack && !port_prev_ack && port_edges < 4)
+          fail($sformatf("reg_ack rose at edge %0d after reg_rst_n rose, before the fourth", port_edges));
       end
     end
+    port_edges      = (reg_rst_n !== 1'b1) ? 0 : port_edges + 1;
     port_prev_req   = reg_req;
     port_prev_ack   = reg_ack;
     port_prev_we    = reg_we;
