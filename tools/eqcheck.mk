@@ -27,10 +27,10 @@ equivalence-synth: $(EQCHECK_SYNTH)/verdict.txt
 # Job file
 # ------------------------------------------------------------
 
-# Both clocks count, so the rule against pulses on clocks and clears has
-# to be off: glitches and crossings between clk and reg_clk are then
-# unchecked here, and are left to timing and the simulator.
-# Arguments: job folder, lines beyond the common ones
+# Turn control_rule off, since both clocks count: glitches on clocks and
+# clears and crossings between clk and reg_clk then go unchecked here,
+# and are left to timing and sign-off.
+# Arguments: job folder, extra lines
 define eqcheck_job
 	printf '%s\n' \
 	    "input_paths:" \
@@ -64,12 +64,12 @@ define eqcheck_reference
 	    || { cat $(1).log; exit 1; }
 endef
 
-# The memory macros have no RTL model, so the reference keeps them as
-# library cells and the check compares them at their pins.
+# Keep the memory macros as library cells, since the RTL has no model of
+# them; the check compares them at their pins.
 $(EQCHECK_SYNTH)/in/ref.v: $(EQCHECK_RTL) design.json $(SYNTH_DIR)/settings.txt
 	$(call eqcheck_reference,$@,)
 
-# The stitched chains drive scan_out in layout, so that port goes
+# Drop scan_out, which the stitched chains drive after placement
 $(EQCHECK_PLACE)/in/ref.v: $(EQCHECK_RTL) design.json $(SYNTH_DIR)/settings.txt
 	$(call eqcheck_reference,$@,--remove-port $(SCAN_OUTPUT))
 
@@ -77,19 +77,19 @@ $(EQCHECK_PLACE)/in/ref.v: $(EQCHECK_RTL) design.json $(SYNTH_DIR)/settings.txt
 # Netlists
 # ------------------------------------------------------------
 
-# The check reads no path through a link and no input beside its job, so
-# each netlist and the synthesis stages are copied one folder down.
+# Copy netlist and stages one folder below the job, since the checker
+# refuses inputs beside its job file and paths through a link.
 $(EQCHECK_SYNTH)/in/net.v: $(SYNTH_NETLIST)
 	mkdir -p $(@D)
 	rm -rf $(@D)/stages
 	cp -r $(SYNTH_DIR)/stages $(@D)/stages
 	cp $< $@
 
-# Edit that takes the scan output off the port list as an inner wire
+# scan_out as an inner wire
 SCAN_OUTPUT_EDIT = s/(\bmodule\s+$(TOP)\s*\([^;]*?)\s*,\s*$(SCAN_OUTPUT)\b/$$1/s; \
                    s/^(\s*)output(\s*\[\d+:\d+\])?\s+$(SCAN_OUTPUT)\s*;/$$1wire$$2 $(SCAN_OUTPUT);/m
 
-# Power pins and tap cells stay out of the written netlist
+# Placed netlist without power pins and taps
 $(EQCHECK_PLACE)/in/net.v: $(PLACE_DB) $(SYNTH_NETLIST)
 	mkdir -p $(@D)
 	rm -rf $(@D)/stages
@@ -106,25 +106,24 @@ $(EQCHECK_PLACE)/in/net.v: $(PLACE_DB) $(SYNTH_NETLIST)
 # Runs
 # ------------------------------------------------------------
 
-# Only exit 0 passes; 2 (no answer) and a spent budget fail like 1
+# Pass on exit 0 alone, since 2 (no answer or a spent budget) proves nothing
 # Arguments: job folder
 define eqcheck_run
 	@echo "equivalence: $(1), log in $(1)/eqcheck.log"
 	@cd "$$(realpath $(1))" && start=$$(date +%s) \
 	    && { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; } \
 	    && grep -h 'Verdict:' run.log | sed 's/.*Verdict: //' | cut -c 1-400 \
-	    && echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee verdict.log \
+	    && echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee verdict.txt \
 	    && test $$status -eq 0
-	@mv $(1)/verdict.log $(1)/verdict.txt
 endef
 
-# Synthesis has no chains yet, so the scan inputs stay free and the
-# scan outputs are compared as the RTL's zeros.
+# Leave the scan inputs free and compare scan_out, since synthesis has
+# no chains yet
 $(EQCHECK_SYNTH)/verdict.txt: $(EQCHECK_SYNTH)/in/ref.v $(EQCHECK_SYNTH)/in/net.v tools/eqcheck.mk
 	@$(call eqcheck_job,$(@D),)
 	$(call eqcheck_run,$(@D))
 
-# Scan is held off, so the shift paths are left to the scan checks
+# Hold scan off; the chains are left to the layout flow's scan check
 $(EQCHECK_PLACE)/verdict.txt: $(EQCHECK_PLACE)/in/ref.v $(EQCHECK_PLACE)/in/net.v tools/eqcheck.mk
 	@$(call eqcheck_job,$(@D),"constants: $(SCAN_CONSTANTS)")
 	$(call eqcheck_run,$(@D))
