@@ -349,3 +349,87 @@ swapped in after the floorplan and stitched by location after global
 placement, and no chain ends on a synchronizer's first stage.
 
 Clock gates use the ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp``.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is an L: a rectangle of 1.5:1 with its northeast corner (35%
+of the width and 45% of the height) removed for the capture block. The
+notch is a hard placement blockage and a routing blockage on every layer.
+Utilization counts standard cells, taps and macros over the area of the
+L, and starts at 45%. The following table derives the outline from the
+synthesized area at ``KCOLS`` = 7.
+
+=====================================  ==============
+Item                                   Value
+=====================================  ==============
+Ten memories, 683.10 x 416.54 um       2.845 mm2
+Standard cells after synthesis         0.309 mm2
+Core of the L at 45%, taps counted     7.162 mm2
+Die (bounding box)                     3,592.60 x 2,401.76 um
+Notch                                  1,250.28 x 1,071.68 um
+=====================================  ==============
+
+Leaving the macros out of the count would give a core of about 0.7 mm2,
+in which the memories alone do not fit.
+
+6.2 Memories and channels
+-------------------------
+
+The memories are placed by data flow. The previous-turn banks sit in the
+upper band beside the notch corner, where the samples enter, with their
+read ports facing south towards the resampler. The six row-buffer and two
+noise-state memories stand in two rows of four across the lower band,
+port 0 facing a central detector channel that holds the column window,
+both kernels and the noise estimator. Macros stand 120 um apart, 40 um
+from the core edge, and their top edges lie 0.8 um above a multiple of
+the 6.9 um routing period so that the pins beside them route. At a 60 um
+spacing, global routing overflowed between ``u_row3`` and ``u_row4``.
+
+6.3 Pins
+--------
+
+The following table gives the edge of each interface.
+
+==================  ==============================================  ==========================
+Interface           Edge                                            Layer
+==================  ==============================================  ==========================
+Clock and reset     inner vertical edge of the notch, at its corner met3
+Sample stream       both inner edges of the notch, near its corner  met3 (vertical), met2
+Event bus           west half of the south edge                     met2
+Register port       upper west edge                                 met3
+Scan                upper west edge, below the register port        met3
+==================  ==============================================  ==========================
+
+The lower third of the west edge is kept free for the event bus of
+revision B, which moves there in the same pin order. Pins on the notch's
+edges stand back from it by one spacing to wide metal, because the router
+takes the notch for an obstruction. The capture block must bridge that gap
+at the top level.
+
+7 Power grid
+============
+
+Signals use met1 to met4, and met5 carries only the power grid, as the
+top level's grid layer. The grid is met1 followpin rails (0.48 um), met4
+vertical straps (1.6 um at a 54.28 um pitch, twice the platform's, since
+met4 also carries signals) and met5 horizontal straps (1.6 um at a 27.2
+um pitch), with the met5 straps as the partition's supply pins. The
+memory rings join the grid by met4 to met5 vias where the met5 straps
+cross their met4 ring segments. Static drop must stay within 3% per rail,
+with each memory counted at 6 mW.
+
+8 Clock tree
+============
+
+The tree of ``clk`` is rooted at its pin on the notch corner, about 1 mm
+east of the centroid of the L. The memories' clock pins and the port
+registers are balanced with the other sinks, and ``reg_clk`` has its own
+small tree from the upper west edge. Insertion delay must stay within
+3.5 ns and skew within 0.6 ns at every corner, with port registers and
+memory clock pins counted. A clkbuf_16 trunk costs about 0.6 ns per mm at
+ss, so every clk-domain cluster is kept within about 2.5 mm (Manhattan)
+of the clock pin, which puts the insertion delay near 2.7 ns.
