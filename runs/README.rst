@@ -1,0 +1,31 @@
+.. ------------------------------------------------------------------
+.. README.rst : table of runs
+.. ------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a row below and a short record in
+this folder. Slacks are at ss_100C_1v60 for setup and hold, with 5%
+derates and 0.33 ns setup uncertainty, and with ideal clocks until the
+tree is built. Overflow is the global router's total overflow where a
+global route was run, and the placer's density overflow otherwise. Area
+is the placed standard-cell area without taps.
+
+The following table lists the runs.
+
+====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
+Run   Commit      Stage reached          WNS (ns)  TNS (ns)  Hold      Overflow     DRC    Area (um2)   Record
+====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
+S1    6fc65ad     synthesis, KCOLS 3-7   -         -         -         -            -      230,233 to   ``synthesis_kcols.rst``
+                                                                                           311,902
+F1    trial       global route, 60 um    +0.84     0         -         2,042        -      -            ``macro_spacing.rst``
+F2    trial       detailed route, 120 um +0.85     0         -         23           34     -            ``macro_spacing.rst``
+P1    6d48e4a     global placement       0 (+0.72) 0         +0.34     0.0997       -      394,784      ``placement_p1.rst``
+M1    559e27d     mutants on the RTL     -         -         -         -            -      -            ``mutants_m1.rst``
+====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
+
+F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
+before the outline and pin scripts were committed, so they carry no
+commit. Their worst slack is the placer's estimate.
