@@ -64,7 +64,7 @@ early: $(FLOW_RESULTS)/3_3_place_gp.def
 # Continuous integration
 # ------------------------------------------------------------
 
-ci: check-cases model-test function place check-place equivalence early
+ci: check-cases model-test function place check-place equivalence sim-scan sim-xcheck early
 
 clean:
 	rm -rf build/*
