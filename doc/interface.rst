@@ -118,3 +118,50 @@ A record is transferred in each cycle in which ``evt_valid`` and
 ``evt_ready`` are both high. While ``evt_valid`` is high and ``evt_ready``
 is low, ``evt_data`` holds and ``evt_valid`` stays high. ``evt_ready`` may
 change in any cycle and is not registered at the pin.
+
+5 Requests that meet
+====================
+
+The following table gives the outcome wherever two requests can meet on
+one register, memory or port. Where the outcome depends on the order of
+events in two clock domains, the order is free and both outcomes are
+stated.
+
+============================================  ================================================================
+Case                                          Outcome
+============================================  ================================================================
+Write to a holding register while a field     The holding register changes at once; the field runs on, since
+runs                                          active copies change only at a start of field after a commit
+Read of a holding register                    Returns the holding value, never the active copy
+Commit while a commit is pending              No further effect; the next start of field loads the holding
+                                              values it sees then
+Commit and start of field in one clk cycle    The commit takes effect at the following start of field, and
+                                              ``commit_pending`` stays set meanwhile
+Write to a holding register after the         Taken by the start of field only if its clk-domain write comes
+commit, before the start of field             before the start of field is accepted; the order is free for a
+                                              write that crosses as the start of field arrives
+W1C write and a new event on one STATUS bit   The bit stays set (the event wins)
+in one cycle
+DROPS write and a drop in one cycle           The counter clears; the drop of that cycle is not counted
+Access to a clk-domain register with          Not acknowledged while ``rst_n`` is low; completes after the
+``rst_n`` low                                 reset ends, against the reset values
+``rst_n`` falling during a clk-domain         The access may or may not have taken effect; a write that took
+access                                        effect is lost with the reset of the configuration
+``reg_rst_n`` falling during an access        ``reg_ack`` falls, the access is abandoned and may or may not
+                                              have taken effect; no other register changes, and the written
+                                              register holds its old value or exactly the written value
+Access in the first cycle after either        Completes normally (clk-domain accesses after the crossing)
+reset ends
+Start of field within two ``clk`` edges       Ignored, as are all samples until the third edge after
+after ``rst_n`` rises                         ``rst_n`` rises; processing starts at the next start of field
+Pit and bump records from one window          The pit record is offered first; the bump record counts it as
+                                              ahead if it was admitted
+Record offered with the FIFO full or beyond   Dropped and counted in ``DROPS``; ``STATUS.drop`` is set; the
+the admission limit                           stream never stalls
+Record offered in the cycle another leaves    The leaving record still counts as ahead
+``evt_ready`` low with ``evt_valid`` high     ``evt_data`` holds; the FIFO's stall flag is set until it empties
+Previous-turn write and pair read of one      Never occurs: a sample is written only when no pending read can
+word                                          address its word
+Row-buffer or noise-state read and write of   Never occurs in one cycle, down to rows of 16 columns
+one address
+============================================  ================================================================
