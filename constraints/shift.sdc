@@ -88,3 +88,17 @@ set reset_inputs [get_ports {rst_n reg_rst_n}]
 set_max_delay 20.0 -ignore_clock_latency -from $reset_inputs
 # Asynchronous resets: no hold check against either clock
 set_false_path -hold -from $reset_inputs
+
+
+# ------------------------------------------------------------
+# Crossings between clk and reg_clk
+# ------------------------------------------------------------
+
+# No chain crosses between the clocks, and the bridge's crossing flops
+# take their scan input while scan_en is high, so their data inputs carry
+# nothing in shift. Each crossing is bounded to one shift period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks reg_clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# Crossing data is not shifted: no hold check across the clocks
+set_false_path -hold -from [get_clocks clk]     -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -61,11 +61,18 @@ export PDN_TCL                       = $(FLOW_SCRIPTS)/pdn.tcl
 # Placement
 # ------------------------------------------------------------
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/event_region.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/notch_clear.tcl
 export PLACE_DENSITY                 = 0.50
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
+
+# ------------------------------------------------------------
+# Clock tree to GDS
+# ------------------------------------------------------------
+
+include $(FLOW_SCRIPTS)/closure.mk
 
 # ------------------------------------------------------------
 # Run
