@@ -1,5 +1,5 @@
 # ------------------------------------------------------------
-# flow.mk : layout flow on laypnr through global placement
+# flow.mk : layout flow on laypnr to a merged GDS
 # ------------------------------------------------------------
 
 FLOW_WORK     ?= $(CURDIR)/build/flow
@@ -22,7 +22,8 @@ FLOW_LEFS      = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sk
                  $(FLOW_VIEWS)/$(SRAM_NAME).lef
 
 FLOW_SOURCES  := $(FLOW_CONFIG) $(addprefix $(CURDIR)/flow/, \
-    outline.tcl common.tcl macros.tcl tapcell.tcl pdn.tcl pins.tcl scan_insert.tcl scan_stitch.tcl notch_clear.tcl)
+    outline.tcl common.tcl macros.tcl tapcell.tcl pdn.tcl pins.tcl scan_insert.tcl event_region.tcl scan_stitch.tcl \
+    notch_clear.tcl)
 
 # The stock flow runs on laypnr; synthesis comes from gatesyn, so the
 # flow starts from a copy of its netlist and never calls Yosys.
@@ -38,7 +39,7 @@ FLOW_STEPS = do-1_synth \
     do-2_floorplan do-2_floorplan.sdc \
     do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-.PHONY: flow-place flow-check flow-views flow-clean
+.PHONY: flow-place flow-cts flow-grt flow-route flow-final flow-clock flow-check flow-views flow-clean
 
 flow-place: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_REPORTS)/3_3_place_gp.png
 
@@ -83,6 +84,76 @@ $(FLOW_REPORTS)/3_3_place_gp.png: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_VIEWS)
 	QT_QPA_PLATFORM=offscreen \
 	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ \
 	$(OPENROAD) -no_init -exit $(CURDIR)/flow/picture.tcl
+
+# ------------------------------------------------------------
+# Detailed placement to GDS
+# ------------------------------------------------------------
+
+# Each stage starts from the database of the one before; a changed hook
+# reruns its stage and those after it.
+FLOW_CLOSURE  := $(CURDIR)/flow/closure.mk
+PLACE_HOOKS   := $(addprefix $(CURDIR)/flow/, region_release.tcl tie_padding.tcl)
+CTS_HOOKS     := $(addprefix $(CURDIR)/flow/, tie_padding.tcl clock_trunk.tcl clock_balance.tcl post_cts.tcl)
+ROUTE_HOOKS   := $(addprefix $(CURDIR)/flow/, route_layers.tcl antenna_repair.tcl)
+
+flow-cts:   $(FLOW_RESULTS)/4_cts.odb
+flow-grt:   $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CLOSURE) $(PLACE_HOOKS)
+	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_HOOKS)
+	$(FLOW_MAKE) do-4_1_cts do-4_cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+	$(FLOW_MAKE) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) do-gds
+
+$(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen \
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ \
+	$(OPENROAD) -no_init -exit $(CURDIR)/flow/routed_picture.tcl
+
+# ------------------------------------------------------------
+# Clock tree figures
+# ------------------------------------------------------------
+
+# One session a corner, each with only that corner's views loaded and
+# extraction as sign-off takes it: maximum RC at the slow corner,
+# minimum at the fast one
+CLOCK_INPUT         ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_CORNERS       ?= ss_100C_1v60:max ff_n40C_1v95:min
+CLOCK_MAX_INSERTION ?= 3.5
+CLOCK_MAX_SKEW      ?= 0.6
+KIT_LIB             := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+KIT_RC              := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+SRAM_LIB             = $(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
+
+flow-clock: $(CLOCK_INPUT) $(SRAM_LIB)
+	@mkdir -p $(FLOW_REPORTS)
+	@status=0; \
+	for pair in $(CLOCK_CORNERS); do \
+	    corner=$${pair%:*}; \
+	    report=$(FLOW_REPORTS)/clock_$$corner.rpt; \
+	    FLOW_DB=$(CLOCK_INPUT) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_CORNER=$$corner \
+	    FLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	    FLOW_RC_RULES=$(KIT_RC).$${pair#*:}.calibre FLOW_SPEF=$(FLOW_REPORTS)/clock_$$corner.spef \
+	    CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+	    $(LAYPNR) -exit $(CURDIR)/flow/clock_report.tcl > $$report 2>&1 || status=1; \
+	    sed -n '/^clock figures/,$$p' $$report; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------
 # Floorplan and scan check
