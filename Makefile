@@ -8,7 +8,8 @@ CONFIG := signoff/defect_detector.toml
 
 include tools/tools.mk
 
-.PHONY: all ci cases check-cases model-test function bench place check-place flow-constraints early clean
+.PHONY: all ci cases check-cases model-test function bench place check-place flow-constraints early \
+        signoff signoff-own signoff-run clean
 
 all: ci
 
@@ -59,6 +60,28 @@ flow-constraints: $(FLOW_RESULTS)/3_3_place_gp.def
 
 early: $(FLOW_RESULTS)/3_3_place_gp.def
 	signoff run $(CONFIG) --early $< --out build/signoff/early
+
+# ------------------------------------------------------------
+# Sign-off of the routed partition
+# ------------------------------------------------------------
+
+# The own checks on the routed database come first: scan shift through
+# all eight chains, reset from unknown on the routed netlist, clock
+# insertion and skew at ss and ff, and the floorplan's utilization over
+# the L, pin sides and macro orientation. Then the sign-off command,
+# whole, in both modes.
+ROUTED_SIM_DIR = build/sims-routed
+
+signoff: signoff-own signoff-run
+
+signoff-own: flow-final
+	$(MAKE) --no-print-directory sim-scan SIM_DIR=$(ROUTED_SIM_DIR) SCAN_DB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory sim-xcheck-netlist SIM_DIR=$(ROUTED_SIM_DIR) XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory flow-clock
+	$(MAKE) --no-print-directory flow-check FLOW_CHECK_INPUT=$(FLOW_RESULTS)/6_final.odb
+
+signoff-run: flow-final
+	signoff run $(CONFIG) --out build/signoff/$(TOP)
 
 # ------------------------------------------------------------
 # Continuous integration

@@ -97,11 +97,15 @@ set l_area [core_l_area]
 set macro_area 0.0
 set cell_area 0.0
 set tap_area 0.0
+set filler_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [um2 [expr {double([$master getWidth]) * [$master getHeight]}]]
     if {[$master getType] eq "BLOCK"} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER" || [string match "${::cell_prefix}decap_*" [$master getName]]} {
+        # Filler and decap cells of a routed layout fill the free rows
+        set filler_area [expr {$filler_area + $area}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         set tap_area [expr {$tap_area + $area}]
     } else {
@@ -109,8 +113,8 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $tap_area + $macro_area) / $l_area}]
-puts [format "utilization: L core %.0f um2, macros %.0f, cells %.0f, taps %.0f" \
-    $l_area $macro_area $cell_area $tap_area]
+puts [format "utilization: L core %.0f um2, macros %.0f, cells %.0f, taps %.0f, filler and decap %.0f" \
+    $l_area $macro_area $cell_area $tap_area $filler_area]
 report [within $utilization [dict get $limits utilization]] \
     [format "placed utilization over the L %.3f within %s" $utilization [dict get $limits utilization]]
 
@@ -478,7 +482,10 @@ proc net_loads {net} {
             }
             set inst [$iterm getInst]
             set name [[$inst getMaster] getName]
-            set buffer [string match "${::cell_prefix}*buf_*" $name]
+            # Buffers, and the delay cells that hold repair puts on scan links
+            set buffer [expr {[string match "${::cell_prefix}*buf*" $name]
+                              || [string match "${::cell_prefix}dlygate*" $name]
+                              || [string match "${::cell_prefix}dlymetal*" $name]}]
             set inverter [string match "${::cell_prefix}*inv_*" $name]
             if {($buffer || $inverter) && [single_input $inst] ne ""} {
                 foreach out [$inst getITerms] {
