@@ -11,17 +11,23 @@ EQCHECK_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(op
 EQCHECK_SYNTH     = $(EQCHECK_DIR)/synth
 EQCHECK_PLACE     = $(EQCHECK_DIR)/place
 PLACE_DB          = $(FLOW_RESULTS)/3_3_place_gp.odb
+EQCHECK_FINAL     = $(EQCHECK_DIR)/final
+FINAL_DB          = $(FLOW_RESULTS)/6_final.odb
 
 CELL_LIB          = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 MEMORY_LIB        = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 PHYSICAL_CELLS    = sky130_fd_sc_hd__tapvpwrvgnd_1
+# Routed: fillers, decaps and antenna diodes too
+ROUTED_CELLS      = $(PHYSICAL_CELLS) $(addprefix sky130_fd_sc_hd__, \
+                    fill_1 fill_2 fill_4 fill_8 decap_3 decap_4 decap_6 decap_8 decap_12 diode_2)
 SCAN_OUTPUT       = scan_out
 SCAN_CONSTANTS    = {scan_en: 0, scan_mode: 0}
 
-.PHONY: equivalence equivalence-synth
+.PHONY: equivalence equivalence-synth equivalence-final
 
 equivalence:       $(EQCHECK_PLACE)/verdict.txt
 equivalence-synth: $(EQCHECK_SYNTH)/verdict.txt
+equivalence-final: $(EQCHECK_FINAL)/verdict.txt
 
 # ------------------------------------------------------------
 # Job file
@@ -70,7 +76,7 @@ $(EQCHECK_SYNTH)/in/ref.v: $(EQCHECK_RTL) design.json $(SYNTH_DIR)/settings.txt
 	$(call eqcheck_reference,$@,)
 
 # Drop scan_out, which the stitched chains drive after placement
-$(EQCHECK_PLACE)/in/ref.v: $(EQCHECK_RTL) design.json $(SYNTH_DIR)/settings.txt
+$(EQCHECK_PLACE)/in/ref.v $(EQCHECK_FINAL)/in/ref.v: $(EQCHECK_RTL) design.json $(SYNTH_DIR)/settings.txt
 	$(call eqcheck_reference,$@,--remove-port $(SCAN_OUTPUT))
 
 # ------------------------------------------------------------
@@ -89,18 +95,26 @@ $(EQCHECK_SYNTH)/in/net.v: $(SYNTH_NETLIST)
 SCAN_OUTPUT_EDIT = s/(\bmodule\s+$(TOP)\s*\([^;]*?)\s*,\s*$(SCAN_OUTPUT)\b/$$1/s; \
                    s/^(\s*)output(\s*\[\d+:\d+\])?\s+$(SCAN_OUTPUT)\s*;/$$1wire$$2 $(SCAN_OUTPUT);/m
 
-# Placed netlist without power pins and taps
-$(EQCHECK_PLACE)/in/net.v: $(PLACE_DB) $(SYNTH_NETLIST)
-	mkdir -p $(@D)
-	rm -rf $(@D)/stages
-	cp -r $(SYNTH_DIR)/stages $(@D)/stages
+# A layout's netlist without power pins and physical cells
+# Arguments: database, job folder, cells to leave out
+define eqcheck_layout_netlist
+	mkdir -p $(2)/in
+	rm -rf $(2)/in/stages
+	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
 	printf '%s\n' \
-	    "read_db $(abspath $<)" \
-	    "write_verilog -remove_cells {$(PHYSICAL_CELLS)} $(abspath $(EQCHECK_PLACE))/placed.v" \
-	    > $(EQCHECK_PLACE)/write_netlist.tcl
-	$(LAYPNR) -exit $(EQCHECK_PLACE)/write_netlist.tcl > $(EQCHECK_PLACE)/write_netlist.log 2>&1 \
-	    || { cat $(EQCHECK_PLACE)/write_netlist.log; exit 1; }
-	perl -0pe '$(SCAN_OUTPUT_EDIT)' $(EQCHECK_PLACE)/placed.v > $@
+	    "read_db $(abspath $(1))" \
+	    "write_verilog -remove_cells {$(3)} $(abspath $(2))/layout.v" \
+	    > $(2)/write_netlist.tcl
+	$(LAYPNR) -exit $(2)/write_netlist.tcl > $(2)/write_netlist.log 2>&1 \
+	    || { cat $(2)/write_netlist.log; exit 1; }
+	perl -0pe '$(SCAN_OUTPUT_EDIT)' $(2)/layout.v > $(2)/in/net.v
+endef
+
+$(EQCHECK_PLACE)/in/net.v: $(PLACE_DB) $(SYNTH_NETLIST)
+	$(call eqcheck_layout_netlist,$<,$(EQCHECK_PLACE),$(PHYSICAL_CELLS))
+
+$(EQCHECK_FINAL)/in/net.v: $(FINAL_DB) $(SYNTH_NETLIST)
+	$(call eqcheck_layout_netlist,$<,$(EQCHECK_FINAL),$(ROUTED_CELLS))
 
 # ------------------------------------------------------------
 # Runs
@@ -123,7 +137,14 @@ $(EQCHECK_SYNTH)/verdict.txt: $(EQCHECK_SYNTH)/in/ref.v $(EQCHECK_SYNTH)/in/net.
 	@$(call eqcheck_job,$(@D),)
 	$(call eqcheck_run,$(@D))
 
-# Hold scan off; the chains are left to the layout flow's scan check
+# Hold scan off; the chains are left to the scan shift simulation
 $(EQCHECK_PLACE)/verdict.txt: $(EQCHECK_PLACE)/in/ref.v $(EQCHECK_PLACE)/in/net.v tools/eqcheck.mk
 	@$(call eqcheck_job,$(@D),"constants: $(SCAN_CONSTANTS)")
+	$(call eqcheck_run,$(@D))
+
+# Routed netlist, clock tree and repair buffers included, against the
+# RTL; the tree copies clock gates whose registers spread far, and each
+# copy is allowed to stand for its original
+$(EQCHECK_FINAL)/verdict.txt: $(EQCHECK_FINAL)/in/ref.v $(EQCHECK_FINAL)/in/net.v tools/eqcheck.mk
+	@$(call eqcheck_job,$(@D),"constants: $(SCAN_CONSTANTS)" "cloned_gates: allow")
 	$(call eqcheck_run,$(@D))
