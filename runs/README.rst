@@ -21,10 +21,10 @@ Run   Commit      Stage reached          WNS (ns)  TNS (ns)  Hold      Overflow 
 S1    6fc65ad     synthesis, KCOLS 3-7   -         -         -         -            -      230,233 to   ``synthesis_kcols.rst``
                                                                                            311,902
 F1    trial       global route, 60 um    +0.84     0         -         2,042        -      -            ``macro_spacing.rst``
-F2    trial       detailed route, 120 um +0.85     0         -         23           34     -            ``macro_spacing.rst``
-P1    6d48e4a     global placement       0 (+0.72) 0         +0.34     0.0997       -      394,784      ``placement_p1.rst``
+F2    trial       detailed route 120 um  +0.85     0         -         23           34     -            ``macro_spacing.rst``
+P1    6d48e4a     global placement       +0.72     0         +0.34     0.0997       -      394,784      ``placement_p1.rst``
 M1    559e27d     mutants on the RTL     -         -         -         -            -      -            ``mutants_m1.rst``
-T1    trial       sign-off, routed       +0.416    0         -0.75     13 (adj.)    0      -            ``signoff_t1.rst``
+T1    trial       sign-off, routed       +0.416    0         -0.75     -            0      -            ``signoff_t1.rst``
 R1    96a12d3     sign-off, routed       +0.667    0         +0.100    13 (adj.)    0      423,232      ``signoff_r1.rst``
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
@@ -35,7 +35,7 @@ commit. Their worst slack is the placer's estimate.
 T1 and R1 are whole sign-off runs: their slacks are sign-off's, on
 extracted parasitics, worst over both modes and the three corners (hold
 at ff_n40C_1v95 for R1, in shift at ss_100C_1v60 for T1). Overflow there
-is the global router's count of tracks over its adjusted capacity, with
+is R1's global router count of tracks over its adjusted capacity, with
 free tracks on every such edge; DRC is the sign-off deck's count. T1 ran
 on a scratch copy of the layout scripts before they were committed, so it
 carries no commit. R1's area is sign-off's cell area of the routed

@@ -2,9 +2,9 @@
 .. mutants_m1.rst : run M1, mutants on the RTL
 .. ------------------------------------------------------------------
 
-=========================
+==========================
 Run M1: Mutants on the RTL
-=========================
+==========================
 
 The sign-off command drew 30 mutants over all modules and 20 in control
 logic and ran the eight bench runs on each. Both bars passed in 192 s
