@@ -433,3 +433,26 @@ small tree from the upper west edge. Insertion delay must stay within
 memory clock pins counted. A clkbuf_16 trunk costs about 0.6 ns per mm at
 ss, so every clk-domain cluster is kept within about 2.5 mm (Manhattan)
 of the clock pin, which puts the insertion delay near 2.7 ns.
+
+As built (run R1), the clk trunk runs from the pin over repeater chains
+of clkbuf_16 to 21 tap groups of about 250 sinks and to ten branches for
+clock-gate groups; the tree builder grows only the trees below the taps.
+Each branch is padded with delay cells to the latest one, clock gates
+whose registers spread over more than 400 um are copied once per group
+of their registers, and ``reg_clk`` is delayed at its root to the mean
+arrival of ``clk``, so that the shift-mode crossings hold without
+buffers. The event FIFO is placed within 2.5 mm of the clock pin.
+Measured on extracted parasitics, one corner a session:
+
+=========  ===========  ==============  =========  ==============
+Clock      Corner       Insertion (ns)  Skew (ns)  Sinks
+=========  ===========  ==============  =========  ==============
+clk        ss_100C      3.146           0.434      6,418
+clk        ff_n40C      1.204           0.187      6,418
+reg_clk    ss_100C      2.739           0.014      123
+reg_clk    ff_n40C      1.033           0.007      123
+=========  ===========  ==============  =========  ==============
+
+Sinks are register and memory clock pins; the 20 memory clock pins
+arrive between 2.717 and 3.022 ns at ss, and the 87 clk port registers
+between 2.728 and 3.064 ns.
