@@ -397,7 +397,7 @@ The following table gives the edge of each interface.
 ==================  ==============================================  ==========================
 Interface           Edge                                            Layer
 ==================  ==============================================  ==========================
-Clock and reset     inner vertical edge of the notch, at its corner met3
+Clock and reset     inner vertical edge of the notch, at corner     met3
 Sample stream       both inner edges of the notch, near its corner  met3 (vertical), met2
 Event bus           west half of the south edge                     met2
 Register port       upper west edge                                 met3
