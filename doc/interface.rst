@@ -46,31 +46,31 @@ as do bits not shown. Registers marked holding take effect at the next
 start of field after a commit. The reset value of every holding register
 is also its active value after reset.
 
-=======  ================  ======  ========  ==========  ===============================================
-Address  Name              Access  Domain    Reset       Fields
-=======  ================  ======  ========  ==========  ===============================================
-0x00     ``ID``            RO      reg_clk   0x44455431  identification
-0x01     ``BRIDGE``        RO      reg_clk   0x1         bit 0 ``core_in_reset`` (clk domain in reset)
-0x04     ``CTRL``          WO      clk       0           bit 0 ``commit``, write 1 to commit; reads 0
-0x05     ``STATUS``        RO/W1C  clk       0           see below
-0x06     ``DROPS``         RO/W    clk       0           15:0 dropped records, saturating; any write clears
-0x08     ``TURN_SAMPLES``  RW hold clk       2048        11:0 N, samples per turn, 17 to 2048
-0x09     ``FIELD_TURNS``   RW hold clk       8192        13:0 turns per field, 2 to 8192
-0x0A     ``GRID_COLS``     RW hold clk       2048        11:0 pixels per row, 16 to 2048
-0x0B     ``ARC_START``     RW hold clk       0x0008000   27:0 start arc position, 12.16
-0x0C     ``ARC_STEP``      RW hold clk       0x10000     19:0 arc step, 4.16, at least 1.0
-0x0D     ``RAD_START``     RW hold clk       0x8000      15:0 start radial weight, 0.16
-0x0E     ``RAD_STEP``      RW hold clk       0           15:0 radial step, signed 0.16
-0x0F     ``NOISE_INIT``    RW hold clk       0x0100      15:0 initial noise, 12.4
-0x10     ``NOISE_SHIFT``   RW hold clk       3           2:0 noise averaging shift
-0x11     ``THR_MULT``      RW hold clk       0x050       11:0 threshold multiple, 8.4
-0x20     ``PIT_COEF0``     RW hold clk       0           four signed 8-bit coefficients
-0x21     ``PIT_COEF1``     RW hold clk       0
-0x22     ``PIT_COEF2``     RW hold clk       0
-0x24     ``BUMP_COEF0``    RW hold clk       0
-0x25     ``BUMP_COEF1``    RW hold clk       0
-0x26     ``BUMP_COEF2``    RW hold clk       0
-=======  ================  ======  ========  ==========  ===============================================
+=======  ================  =======  ========  ==========  ===============================================
+Address  Name              Access   Domain    Reset       Fields
+=======  ================  =======  ========  ==========  ===============================================
+0x00     ``ID``            RO       reg_clk   0x44455431  identification
+0x01     ``BRIDGE``        RO       reg_clk   0x1         bit 0 ``core_in_reset`` (clk domain in reset)
+0x04     ``CTRL``          WO       clk       0           bit 0 ``commit``, write 1 to commit; reads 0
+0x05     ``STATUS``        RO/W1C   clk       0           see below
+0x06     ``DROPS``         RO/W     clk       0           15:0 dropped records, saturating; any write clears
+0x08     ``TURN_SAMPLES``  RW hold  clk       2048        11:0 N, samples per turn, 17 to 2048
+0x09     ``FIELD_TURNS``   RW hold  clk       8192        13:0 turns per field, 2 to 8192
+0x0A     ``GRID_COLS``     RW hold  clk       2048        11:0 pixels per row, 16 to 2048
+0x0B     ``ARC_START``     RW hold  clk       0x0008000   27:0 start arc position, 12.16
+0x0C     ``ARC_STEP``      RW hold  clk       0x10000     19:0 arc step, 4.16, at least 1.0
+0x0D     ``RAD_START``     RW hold  clk       0x8000      15:0 start radial weight, 0.16
+0x0E     ``RAD_STEP``      RW hold  clk       0           15:0 radial step, signed 0.16
+0x0F     ``NOISE_INIT``    RW hold  clk       0x0100      15:0 initial noise, 12.4
+0x10     ``NOISE_SHIFT``   RW hold  clk       3           2:0 noise averaging shift
+0x11     ``THR_MULT``      RW hold  clk       0x050       11:0 threshold multiple, 8.4
+0x20     ``PIT_COEF0``     RW hold  clk       0           four signed 8-bit coefficients
+0x21     ``PIT_COEF1``     RW hold  clk       0
+0x22     ``PIT_COEF2``     RW hold  clk       0
+0x24     ``BUMP_COEF0``    RW hold  clk       0
+0x25     ``BUMP_COEF1``    RW hold  clk       0
+0x26     ``BUMP_COEF2``    RW hold  clk       0
+=======  ================  =======  ========  ==========  ===============================================
 
 Coefficient k = a x (h+1) + b (section 2.4 of the specification) is byte
 k mod 4 of register ``*_COEF0`` + k / 4, bits 8 x (k mod 4) + 7 down to
