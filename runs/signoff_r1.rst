@@ -70,3 +70,23 @@ Notes that sign-off prints and that stay open
 - Global routing ended with 13 tracks over the adjusted capacity on 12
   gcell edges, each with free tracks; detailed routing ended with 0
   violations.
+
+Own checks on the routed database
+=================================
+
+``make signoff-own`` on the R1 layout (commit 3045797):
+
+- Scan shift on the routed netlist: 8 chains, 7,376 shift cycles of
+  40 ns; chains 0 to 6 measured 914 flops each and chain 7 123, 0 wrong
+  bits.
+- Reset from unknown on the routed netlist (``6_final.v``): 8,397 edges
+  checked, 339 records, 112 register accesses, no unknown control
+  output.
+- Clock figures as in the table above. With the skew limit set to
+  0.1 ns the script printed ``FAIL`` for clk and exited 1.
+- Floorplan check: its first run on the routed database failed 11
+  items, counting filler and decap cells as logic (utilization 0.965)
+  and stopping each chain at the first delay cell that hold repair had
+  put on a scan link. With both mended it passes: utilization over the
+  L 0.466 with filler and decap aside, 8 chains, 6,521 of 6,521 flops on
+  a chain, no chain ending on a synchronizer's first stage.
