@@ -150,6 +150,9 @@ access                                        effect is lost with the reset of t
 ``reg_rst_n`` falling during an access        ``reg_ack`` falls, the access is abandoned and may or may not
                                               have taken effect; no other register changes, and the written
                                               register holds its old value or exactly the written value
+Both resets falling during a clk-domain       The access is abandoned and never acknowledged; once both resets
+access                                        end, every clk-domain register holds its reset value until a new
+                                              access writes it
 Access in the first cycle after either        Completes normally (clk-domain accesses after the crossing)
 reset ends
 Start of field within two ``clk`` edges       Ignored, as are all samples until the third edge after
