@@ -31,7 +31,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=fields", "+test=burst", "+test=ready_random",
-                 "+test=geometry", "+test=rst_core", "+test=rst_reg", "+test=regs"],
+                 "+test=geometry", "+test=rst_core", "+test=rst_reg", "+test=rst_both",
+                 "+test=regs"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

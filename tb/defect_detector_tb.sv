@@ -924,6 +924,132 @@ module defect_detector_tb;
   endtask
 
   // ----------------------------------------------------------
+  // rst_both
+  // ----------------------------------------------------------
+
+  // One trial for each clk cycle from reg_req rising to a few cycles past reg_ack
+  localparam int NUM_BOTH_RESETS = 28;
+  localparam int NUM_BOTH_SLOTS  = NUM_HOLD + 1;
+  localparam int BOTH_HOLD       = 3;
+  localparam int BOTH_QUIET      = 8;
+
+  realtime clk_rose_at     = 0ns;
+  realtime clk_seen_period = 0ns;
+  bit      ack_forbidden   = 1'b0;
+  string   forbidden_why   = "";
+  int      both_abandoned  = 0;
+  realtime last_abandoned  = 0ns;
+  realtime first_completed = 0ns;
+
+  always @(posedge clk) begin
+    if (clk_rose_at > 0ns)
+      clk_seen_period = $realtime - clk_rose_at;
+    clk_rose_at = $realtime;
+  end
+
+  always @(posedge reg_ack)
+    if (ack_forbidden)
+      fail($sformatf("reg_ack rose after %s", forbidden_why));
+
+  task automatic both_reset_trial(input int trial);
+    logic [7:0]  target;
+    logic [31:0] value;
+    logic [31:0] reset_value;
+    logic [31:0] mask;
+    realtime     started;
+    realtime     next_edge;
+    realtime     cycle_start;
+    realtime     cycle_end;
+    realtime     when;
+    bit          acked;
+    string       outcome;
+    string       what;
+
+    // CTRL takes the last slot, where a commit shows as STATUS.commit_pending
+    if (trial % NUM_BOTH_SLOTS == NUM_HOLD) begin
+      target      = ADDR_CTRL;
+      value       = 32'h1;
+      reset_value = 32'h0;
+    end else begin
+      target      = HOLD_ADDR[(trial * 7) % NUM_HOLD];
+      reset_value = HOLD_RESET[(trial * 7) % NUM_HOLD];
+      mask        = hold_mask(target);
+      value       = (reset_value ^ 32'hA55A_3CC3 ^ (trial * 32'h0102_0408)) & mask;
+      if (value == reset_value)
+        value = reset_value ^ 32'h1;
+    end
+
+    // Cycle 0 runs from reg_req rising to the next clk edge, and the resets fall midway through cycle 'trial'
+    if (clk_seen_period <= 0ns)
+      fail("no clk period seen before the sweep");
+    reg_start(1'b1, target, value);
+    started   = $realtime;
+    next_edge = clk_rose_at + clk_seen_period;
+    while (next_edge <= started)
+      next_edge += clk_seen_period;
+    cycle_start = trial == 0 ? started : next_edge + (trial - 1) * clk_seen_period;
+    cycle_end   = trial == 0 ? next_edge : cycle_start + clk_seen_period;
+    when        = cycle_start + 0.5 * (cycle_end - cycle_start);
+
+    acked = 1'b0;
+    while ($realtime + 2 * REG_HALF <= when) begin
+      reg_step();
+      if (reg_ack === 1'b1 && reg_req === 1'b1) begin
+        acked   = 1'b1;
+        reg_req = 1'b0;
+      end
+    end
+    #(when - $realtime);
+    if (reg_ack === 1'b1)
+      acked = 1'b1;
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+
+    outcome = acked ? "acknowledged" : "abandoned";
+    what    = $sformatf("trial %0d, %s write of 0x%08h to %s, both resets %0.1f ns after reg_req rose",
+                        trial, outcome, value, reg_name(target), (when - started) / 1ns);
+    forbidden_why = what;
+    ack_forbidden = 1'b1;
+    if (acked) begin
+      if (first_completed == 0ns)
+        first_completed = when - started;
+    end else begin
+      both_abandoned++;
+      last_abandoned = when - started;
+    end
+
+    // Host drops the request at its next edge, then both resets end together between edges
+    reg_step();
+    reg_req = 1'b0;
+    repeat (BOTH_HOLD) reg_step();
+    #(13.9ns);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+
+    // Longer than a whole access, with reg_req low
+    repeat (BOTH_QUIET) reg_step();
+    ack_forbidden = 1'b0;
+
+    check_reset_values(what);
+    reg_write(target, value);
+    if (target == ADDR_CTRL)
+      expect_status(32'h1 << STATUS_COMMIT_PENDING, {what, ", then committed again"});
+    else
+      expect_reg(target, value, {what, ", then written again"});
+  endtask
+
+  task automatic run_rst_both();
+    for (int trial = 0; trial < NUM_BOTH_RESETS; trial++)
+      both_reset_trial(trial);
+    if (both_abandoned == 0)
+      fail("no trial put both resets before reg_ack");
+    if (both_abandoned == NUM_BOTH_RESETS)
+      fail("the sweep ended before reg_ack rose");
+    $display("rst_both: %0d of %0d writes abandoned, the last at %0.1f ns after reg_req rose, the first acknowledged at %0.1f ns",
+             both_abandoned, NUM_BOTH_RESETS, last_abandoned / 1ns, first_completed / 1ns);
+  endtask
+
+  // ----------------------------------------------------------
   // regs
   // ----------------------------------------------------------
 
@@ -1215,6 +1341,7 @@ module defect_detector_tb;
         "geometry"     : run_geometry();
         "rst_core"     : run_rst_core();
         "rst_reg"      : run_rst_reg();
+        "rst_both"     : run_rst_both();
         default        : fail($sformatf("unknown run '%s'", test_name));
       endcase
     end
