@@ -65,17 +65,28 @@ set_max_transition 0.75 [current_design]
 source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
 
+# Revision A budgets, or revision B's tighter ones
+set sample_budget 4.4
+set event_budget  5.0
+
+# The layout flow sets PORT_BUDGETS_REVB, so that revision A's port paths
+# are closed at revision B's budgets and its ECO only moves pins
+if {[info exists ::env(PORT_BUDGETS_REVB)] && $::env(PORT_BUDGETS_REVB)} {
+    set sample_budget 5.6
+    set event_budget  6.1
+}
+
 # Sample stream
 set sample_inputs [get_ports {smp_valid smp_data[*] smp_sot smp_sof}]
-set_input_delay {*}$clk_edge -max 4.4 $sample_inputs
-set_input_delay {*}$clk_edge -min 0.0 $sample_inputs
+set_input_delay {*}$clk_edge -max $sample_budget $sample_inputs
+set_input_delay {*}$clk_edge -min 0.0            $sample_inputs
 
 # Event bus
 set event_outputs [get_ports {evt_valid evt_data[*]}]
-set_input_delay  {*}$clk_edge -max 5.0 [get_ports evt_ready]
-set_input_delay  {*}$clk_edge -min 0.0 [get_ports evt_ready]
-set_output_delay {*}$clk_edge -max 5.0 $event_outputs
-set_output_delay {*}$clk_edge -min 0.0 $event_outputs
+set_input_delay  {*}$clk_edge -max $event_budget [get_ports evt_ready]
+set_input_delay  {*}$clk_edge -min 0.0           [get_ports evt_ready]
+set_output_delay {*}$clk_edge -max $event_budget $event_outputs
+set_output_delay {*}$clk_edge -min 0.0           $event_outputs
 
 # Scan chains 0 to 6
 set clk_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

@@ -405,7 +405,11 @@ Scan                upper west edge, below the register port        met3
 ==================  ==============================================  ==========================
 
 The lower third of the west edge is kept free for the event bus of
-revision B, which moves there in the same pin order. Pins on the notch's
+revision B, which moves there in the same pin order. The layout closes
+the sample and event port paths at revision B's budgets (5.6 ns for the
+samples, 6.1 ns for the event bus and ``evt_ready``), which are tighter
+than revision A's 4.4 ns and 5.0 ns, so that the ECO only moves pins and
+rebuffers. Sign-off of revision A holds its own budgets. Pins on the notch's
 edges stand back from it by one spacing to wide metal, because the router
 takes the notch for an obstruction. The capture block must bridge that gap
 at the top level.

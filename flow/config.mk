@@ -23,6 +23,10 @@ export SDC_FILE                     ?= $(PROJECT_ROOT)/constraints/func.sdc
 # shift paths get hold repair and the enable gets a buffer tree
 export SCAN_CONTROLS_FREE            = 1
 
+# Port paths are closed at revision B's input and output budgets, which
+# are tighter than revision A's, so that its ECO only moves pins
+export PORT_BUDGETS_REVB             = 1
+
 # Run-time copies of the SRAM views: no 0.04 ns input slew limit in the
 # Liberty, antenna gate area on the LEF's input pins
 export VIEWS_DIR                    ?= $(WORK_HOME)/views
