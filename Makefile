@@ -7,6 +7,9 @@ PYTHON ?= python3
 CONFIG := signoff/defect_detector.toml
 
 include tools/tools.mk
+include formal/formal.mk
+
+.DEFAULT_GOAL := all
 
 .PHONY: all ci cases check-cases model-test function bench place check-place flow-constraints early \
         signoff signoff-own signoff-run clean

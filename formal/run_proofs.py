@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------
+# run_proofs.py : mutant proofs and their failing controls
+# ------------------------------------------------------------
+
+import argparse
+import pathlib
+import subprocess
+import sys
+import time
+
+ABC_SCRIPT = "read_aiger {aig}; print_stats; dprove -v -T {pdr_seconds}"
+
+# Cuts, with their sources, models and miter harness
+CUTS = {
+    "records": dict(top="record_source", rtl=["threshold.v", "record_packer.v"],
+                    cut=["formal/record_source.v"], harness="formal/source_miter.sv",
+                    harness_top="source_miter", two_phase=False, define=[]),
+    "fifo": dict(top="event_fifo", rtl=["clock_gate.v", "event_fifo.v"], cut=[],
+                 harness="formal/fifo_miter.sv", harness_top="fifo_miter",
+                 two_phase=True, define=[]),
+    "fifo_records": dict(top="event_fifo", rtl=["clock_gate.v", "event_fifo.v"], cut=[],
+                         harness="formal/fifo_miter.sv", harness_top="fifo_miter",
+                         two_phase=True, define=["SEPARATE_RECORDS"]),
+}
+
+# Entry 8 of the mutant may hold another record than the original's from
+# a falling edge to the next rising one, or for as long as it is not
+# stored after a reset within a cycle; everything else stays equal
+ROW10_LEMMAS = [r"^(?!.*entry\[8\]).*=1",
+                r"^\\u_gold\.entry\[8\]\.record$=\u_gold.entry8_settled"]
+
+# Name, mutant row, cut, original, second design, engine, lemmas, expected
+PROOFS = [
+    ("row102_records", 102, "records", "original", "m102", "dprove", [], "proved"),
+    ("row102_fifo", 102, "fifo_records", "original", "original", "sby", [".*=1"], "proved"),
+    ("row10_fifo", 10, "fifo", "original_checked", "m10", "sby", ROW10_LEMMAS, "proved"),
+]
+
+# Harmful changes of the same kinds, which must give a counterexample at
+# the outputs, so the FIFO controls carry no lemma assertions
+CONTROLS = [
+    ("control102_records", 102, "records", "original", "c102", "dprove", [], "failed"),
+    ("control102_fifo", 102, "fifo_records", "original", "c10", "sby", [], "failed"),
+    ("control10_fifo", 10, "fifo", "original_checked", "c10", "sby", [], "failed"),
+]
+
+# Rows whose proof is still open; listed so that the target cannot pass.
+# Row 97 differs at the pins once TURN_SAMPLES is above 2048, outside its
+# stated range, and is unproved inside it.
+OPEN = [(16, "row buffer read schedule"), (97, "even previous-turn bank writes")]
+
+
+def verdict(text):
+    if "Networks are equivalent" in text or "DONE (PASS" in text:
+        return "proved"
+    if "Networks are not equivalent" in text or "DONE (FAIL" in text:
+        return "failed"
+    return "undecided"
+
+
+def run(entry, folder, pdr_seconds):
+    name, row, cut_name, gold, gate, engine, lemmas, expected = entry
+    cut = CUTS[cut_name]
+    work = folder / name
+    work.mkdir(parents=True, exist_ok=True)
+    miter = work / "miter.il"
+    aig = work / "miter.aig"
+    command = [sys.executable, "formal/build_miter.py", "--top", cut["top"],
+               "--rtl", *cut["rtl"], "--models", "formal/cells.v",
+               "--gold", str(folder / "rtl" / gold), "--gate", str(folder / "rtl" / gate),
+               "--harness", cut["harness"], "--harness-top", cut["harness_top"],
+               "--out", str(miter)]
+    if engine == "dprove":
+        command += ["--aiger", str(aig)]
+    if cut["cut"]:
+        command += ["--cut", *cut["cut"]]
+    if cut["define"]:
+        command += ["--define", *cut["define"]]
+    if cut["two_phase"]:
+        command.append("--two-phase")
+    if lemmas:
+        command += ["--lemmas", *lemmas]
+    if subprocess.run(command, stdout=subprocess.DEVNULL).returncode:
+        return name, row, expected, "error", 0.0
+    start = time.monotonic()
+    log = work / f"{engine}.log"
+    with open(log, "w") as handle:
+        if engine == "dprove":
+            script = ABC_SCRIPT.format(aig=aig.name, pdr_seconds=pdr_seconds)
+            subprocess.run(["yosys-abc", "-c", script], cwd=work, stdout=handle,
+                           stderr=subprocess.STDOUT)
+        else:
+            # The job file names its inputs from the formal folder
+            prefix = pathlib.Path("..") / folder / "runs" / "fifo"
+            subprocess.run(["sby", "-f", "--prefix", str(prefix), "fifo.sby", name],
+                           cwd="formal", stdout=handle, stderr=subprocess.STDOUT)
+    seconds = time.monotonic() - start
+    return name, row, expected, verdict(log.read_text()), seconds
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--dir", default="build/formal")
+    parser.add_argument("--controls", action="store_true")
+    parser.add_argument("--pdr-seconds", type=int, default=900)
+    args = parser.parse_args()
+    folder = pathlib.Path(args.dir)
+    entries = CONTROLS if args.controls else PROOFS
+    good = True
+    for entry in entries:
+        name, row, expected, result, seconds = run(entry, folder, args.pdr_seconds)
+        ok = result == expected
+        good = good and ok
+        print(f"{name:22s} row {row:3d}  {result:9s} expected {expected:7s} "
+              f"{seconds:7.1f} s  {'ok' if ok else 'WRONG'}")
+    if not args.controls:
+        for row, what in OPEN:
+            good = False
+            print(f"{'open':22s} row {row:3d}  undecided ({what}), no proof")
+    sys.exit(0 if good else 1)
+
+
+if __name__ == "__main__":
+    main()
