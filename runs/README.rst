@@ -27,17 +27,21 @@ M1    559e27d     mutants on the RTL     -         -         -         -        
 T1    trial       sign-off, routed       +0.416    0         -0.75     -            0      -            ``signoff_t1.rst``
 R1    96a12d3     sign-off, routed       +0.667    0         +0.100    13 (adj.)    0      423,232      ``signoff_r1.rst``
 R2    71cc97f     sign-off, clean clone  +0.667    0         +0.100    13 (adj.)    0      423,232      ``signoff_r2.rst``
+R3    b227f08     sign-off, rev. B port  +0.337    0         +0.124    5 (adj.)     0      419,660      ``signoff_r3.rst``
+                  margin, record fails
+R4    b227f08     sign-off, --record     +0.337    0         +0.124    5 (adj.)     0      419,660      ``signoff_r3.rst``
+M2    b227f08     mutant survivors       -         -         -         -            -      -            ``mutants_m2.rst``
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
 before the outline and pin scripts were committed, so they carry no
 commit. Their worst slack is the placer's estimate.
 
-T1, R1 and R2 are whole sign-off runs: their slacks are sign-off's, on
+T1 and R1 to R4 are whole sign-off runs: their slacks are sign-off's, on
 extracted parasitics, worst over both modes and the three corners (hold
 at ff_n40C_1v95 for R1, in shift at ss_100C_1v60 for T1). Overflow there
-is R1's global router count of tracks over its adjusted capacity, with
+is the global router's count of tracks over its adjusted capacity, with
 free tracks on every such edge; DRC is the sign-off deck's count. T1 ran
 on a scratch copy of the layout scripts before they were committed, so it
-carries no commit. The area of R1 and R2 is sign-off's cell area of the routed design.
+carries no commit. The area of R1 to R4 is sign-off's cell area of the routed design.
 R2 is ``make signoff`` on a fresh clone.

@@ -1,0 +1,63 @@
+.. ------------------------------------------------------------------
+.. mutants_m2.rst : run M2, the five surviving mutants
+.. ------------------------------------------------------------------
+
+===================================
+Run M2: The Five Surviving Mutants
+===================================
+
+Runs R1 and R2 left the same five survivors of the sign-off command's
+mutant check, which passed its bars (26 of 30 and 14 of 20) in both. Each
+survivor was taken up with a new test, a sequential proof or a directed
+simulation. The proofs are ``make mutant-proofs`` and ``make
+mutant-controls`` (``formal/``). They start from reset, leave reset free
+afterwards, hold ``scan_mode`` at 0 and compare every output of the cut in
+every cycle.
+
+The following table gives each survivor and its outcome.
+
+====  =====================================  ==========================================================
+Row   Change                                 Outcome
+====  =====================================  ==========================================================
+10    clock of FIFO entry 8's clock gate     Proved to change no output of the event FIFO, on both
+      inverted                               clock edges with a model of the latch gate (SBY,
+                                             k-induction, 12 s). The entry is loaded half a cycle
+                                             early with the same record and is never read in between.
+16    row window's read request term         Undecided. The mutant reads each group at the second and
+      ``pix_valid && group_start``           third pixel of the group before, which is still in time.
+      inverted                               Eight directed configurations (8 to 4,095 columns,
+                                             short turns, more than 2,048 turns) showed no
+                                             difference. No proof.
+22    ``acc_valid`` of the register bridge   Differs only with ``scan_mode`` at 1, where the reset
+      without reset                          synchronizers are bypassed and a reset shorter than one
+                                             ``clk`` cycle lets the abandoned write land. With
+                                             ``scan_mode`` at 0 the strobe falls at the first ``clk``
+                                             edge in reset, while the configuration is still held.
+                                             The new bench run ``rst_both`` (both resets in every
+                                             ``clk`` cycle of an access) passes with and without it.
+97    even previous-turn bank written in     Differs at the pins only with ``TURN_SAMPLES`` above
+      idle cycles (``smp_take`` stuck at 1)  2,048, outside its stated range, where records are
+                                             unspecified (4,094 programmed, turns of 2,056 samples:
+                                             112 of 17,206 records differ). Undecided inside the
+                                             range. No proof.
+102   record fields loaded in every cycle    Proved to change no output. The threshold and record
+      (``valid12`` stuck at 1 as their       packer give equal valids, and equal records while valid
+      load condition)                        (yosys-abc dprove, 20 s), and the event FIFO gives equal
+                                             outputs for records that differ only while invalid (SBY,
+                                             k-induction, 20 s).
+====  =====================================  ==========================================================
+
+Each proof was seen to fail on a harmful change of the same kind. The
+``pit_hit`` flag with its window condition stuck at 1 gives a
+counterexample at cycle 2, and FIFO entry 8 loaded with the bump record in
+place of the pit record gives a different ``evt_data`` at the eleventh
+rising edge. The equivalence checker, which pairs registers, reports the
+record stage of row 102 as not equivalent, which is true at that cut
+(``tools/logs/eqcheck_mutant.txt``).
+
+The bench run ``rst_both`` was seen to fail on an RTL copy whose
+``acc_valid`` holds through reset, and on a copy whose ``req_level`` is
+never reset. ``make mutant-proofs`` fails while rows 16 and 97 have no
+proof. The directed simulations of rows 16, 22 and 97 ran on throwaway
+bench copies with a behavioural model of the memory, which are not in the
+repository.
