@@ -438,7 +438,7 @@ memory clock pins counted. A clkbuf_16 trunk costs about 0.6 ns per mm at
 ss, so every clk-domain cluster is kept within about 2.5 mm (Manhattan)
 of the clock pin, which puts the insertion delay near 2.7 ns.
 
-As built (run R1), the clk trunk runs from the pin over repeater chains
+As built (run R3), the clk trunk runs from the pin over repeater chains
 of clkbuf_16 to 21 tap groups of about 250 sinks and to ten branches for
 clock-gate groups; the tree builder grows only the trees below the taps.
 Each branch is padded with delay cells to the latest one, clock gates
@@ -451,12 +451,12 @@ Measured on extracted parasitics, one corner a session:
 =========  ===========  ==============  =========  ==============
 Clock      Corner       Insertion (ns)  Skew (ns)  Sinks
 =========  ===========  ==============  =========  ==============
-clk        ss_100C      3.146           0.434      6,418
-clk        ff_n40C      1.204           0.187      6,418
-reg_clk    ss_100C      2.739           0.014      123
-reg_clk    ff_n40C      1.033           0.007      123
+clk        ss_100C      3.218           0.558      6,418
+clk        ff_n40C      1.225           0.234      6,418
+reg_clk    ss_100C      2.775           0.008      123
+reg_clk    ff_n40C      1.064           0.004      123
 =========  ===========  ==============  =========  ==============
 
 Sinks are register and memory clock pins; the 20 memory clock pins
-arrive between 2.717 and 3.022 ns at ss, and the 87 clk port registers
-between 2.728 and 3.064 ns.
+arrive between 2.659 and 3.068 ns at ss, and the 78 clk port registers
+between 2.753 and 3.182 ns.
