@@ -31,17 +31,22 @@ R3    b227f08     sign-off, rev. B port  +0.337    0         +0.124    5 (adj.) 
                   margin, record fails
 R4    b227f08     sign-off, --record     +0.337    0         +0.124    5 (adj.)     0      419,660      ``signoff_r3.rst``
 M2    b227f08     mutant survivors       -         -         -         -            -      -            ``mutants_m2.rst``
+B0    trial       rev. B pins, global    +0.12     0         -         -            -      -            ``revb_trial_b0.rst``
+                  route
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
 before the outline and pin scripts were committed, so they carry no
 commit. Their worst slack is the placer's estimate.
 
-T1 and R1 to R4 are whole sign-off runs: their slacks are sign-off's, on
+B0 ran a scratch script on R4's database, so it carries no commit. Its
+slack is the router's estimate at global route.
+
+T1 and R1 to R4 are whole sign-off runs. Their slacks are sign-off's, on
 extracted parasitics, worst over both modes and the three corners (hold
-at ff_n40C_1v95 for R1, in shift at ss_100C_1v60 for T1). Overflow there
-is the global router's count of tracks over its adjusted capacity, with
-free tracks on every such edge; DRC is the sign-off deck's count. T1 ran
-on a scratch copy of the layout scripts before they were committed, so it
-carries no commit. The area of R1 to R4 is sign-off's cell area of the routed design.
-R2 is ``make signoff`` on a fresh clone.
+at ff_n40C_1v95 for R1 to R4, in shift at ss_100C_1v60 for T1). Overflow
+there is the global router's count of tracks over its adjusted capacity,
+with free tracks on every such edge, and DRC is the sign-off deck's
+count. T1 ran on a scratch copy of the layout scripts before they were
+committed, so it carries no commit. The area of R1 to R4 is sign-off's
+cell area of the routed design. R2 is ``make signoff`` on a fresh clone.
