@@ -53,7 +53,7 @@ counterexample at cycle 2, and FIFO entry 8 loaded with the bump record in
 place of the pit record gives a different ``evt_data`` at the eleventh
 rising edge. The equivalence checker, which pairs registers, reports the
 record stage of row 102 as not equivalent, which is true at that cut
-(``tools/logs/eqcheck_mutant.txt``).
+(log excerpt in ``tools/logs/``).
 
 The bench run ``rst_both`` was seen to fail on an RTL copy whose
 ``acc_valid`` holds through reset, and on a copy whose ``req_level`` is
