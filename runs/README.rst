@@ -33,14 +33,17 @@ R4    b227f08     sign-off, --record     +0.337    0         +0.124    5 (adj.) 
 M2    b227f08     mutant survivors       -         -         -         -            -      -            ``mutants_m2.rst``
 B0    trial       rev. B pins, global    +0.12     0         -         -            -      -            ``revb_trial_b0.rst``
                   route
+B1    trial       rev. B pins, detailed  +0.12     0         +0.12     -            0      -            ``revb_trial_b0.rst``
+                  route
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
 before the outline and pin scripts were committed, so they carry no
 commit. Their worst slack is the placer's estimate.
 
-B0 ran a scratch script on R4's database, so it carries no commit. Its
-slack is the router's estimate at global route.
+B0 and B1 ran scratch scripts on R4's database, so they carry no commit.
+B0's slack is the router's estimate at global route, and B1's comes from
+the router's timing on extracted parasitics, with revision B's budgets.
 
 T1 and R1 to R4 are whole sign-off runs. Their slacks are sign-off's, on
 extracted parasitics, worst over both modes and the three corners (hold
