@@ -61,7 +61,32 @@ def parse_flops(text, two_phase):
                 flops.append((kind, name, d.group(1).strip(), q))
         else:
             flops.append((kind, name, q, q))
+    if two_phase:
+        flops = held_values(text, flops)
     return flops
+
+
+def held_values(text, flops):
+    # A register's wire can also be the sampled input of the register
+    # after it. Of the $ff cells sharing a D wire, the held value is the
+    # one whose Q reaches that wire through the multiplexers.
+    keys = [key for kind, name, key, q in flops]
+    shared = {key for key in keys if keys.count(key) > 1}
+    if not shared:
+        return flops
+    inputs = {}
+    for match in re.finditer(r"\n  cell \$mux \S+\n(.*?)\n  end", text, re.S):
+        body = match.group(1)
+        y = re.search(r"^    connect \\Y (.+)$", body, re.M).group(1).strip()
+        inputs[y] = [re.search(rf"^    connect \\{port} (.+)$", body, re.M).group(1).strip()
+                     for port in ("A", "B")]
+
+    def reaches(wire, q, depth=4):
+        if wire == q:
+            return True
+        return depth > 0 and any(reaches(source, q, depth - 1) for source in inputs.get(wire, []))
+
+    return [flop for flop in flops if flop[2] not in shared or reaches(flop[2], flop[3])]
 
 
 def main():
@@ -153,6 +178,14 @@ def main():
                     f"    connect \\A {eq}", f"    connect \\EN {enable}",
                     "  end",
                 ]
+    # Harness wires that show a signal inside either copy
+    for match in re.finditer(r'\n  attribute \\probe "([^"]+)"\n(?:  attribute .*\n)*'
+                             r'  wire (?:\S+ )*(\S+)\n', text):
+        path, wire = match.groups()
+        if not re.search(rf"\n  wire (?:\S+ )*{re.escape(chr(92) + path)}\n", text):
+            sys.exit(f"build_miter: no wire {path} for probe {wire}")
+        cells.append(f"  connect {wire} \\{path}")
+
     # Wires go first, since RTLIL names a wire before its use
     marker = f"module \\{args.harness_top}\n"
     start = text.index(marker) + len(marker)

@@ -18,10 +18,18 @@ CUTS = {
                     harness_top="source_miter", two_phase=False, define=[]),
     "fifo": dict(top="event_fifo", rtl=["clock_gate.v", "event_fifo.v"], cut=[],
                  harness="formal/fifo_miter.sv", harness_top="fifo_miter",
-                 two_phase=True, define=[]),
+                 two_phase=True, define=[], job="fifo"),
     "fifo_records": dict(top="event_fifo", rtl=["clock_gate.v", "event_fifo.v"], cut=[],
                          harness="formal/fifo_miter.sv", harness_top="fifo_miter",
-                         two_phase=True, define=["SEPARATE_RECORDS"]),
+                         two_phase=True, define=["SEPARATE_RECORDS"], job="fifo"),
+    "window": dict(top="window_source", rtl=["clock_gate.v", "row_window.v", "noise_estimator.v"],
+                   cut=["formal/window_source.v"], harness="formal/window_miter.sv",
+                   harness_top="window_miter", two_phase=True, define=[], job="window"),
+    "window_outputs": dict(top="window_source",
+                           rtl=["clock_gate.v", "row_window.v", "noise_estimator.v"],
+                           cut=["formal/window_source.v"], harness="formal/window_miter.sv",
+                           harness_top="window_miter", two_phase=True,
+                           define=["OUTPUTS_ONLY"], job="window"),
 }
 
 # Entry 8 of the mutant may hold another record than the original's from
@@ -30,25 +38,33 @@ CUTS = {
 ROW10_LEMMAS = [r"^(?!.*entry\[8\]).*=1",
                 r"^\\u_gold\.entry\[8\]\.record$=\u_gold.entry8_settled"]
 
+# The row 16 mutant reads in other cycles, so its read pipeline and
+# next_word may differ, as may their copies in the noise estimator three
+# cycles later; the harness holds the lemmas on the words in flight
+ROW16_LEMMAS = [r"^(?!.*\.(next_word|read_pending|row_en|row_addr|en8|en9|addr8|addr9|"
+                r"noise_en|noise_addr)$).*=1"]
+
 # Name, mutant row, cut, original, second design, engine, lemmas, expected
 PROOFS = [
     ("row102_records", 102, "records", "original", "m102", "dprove", [], "proved"),
     ("row102_fifo", 102, "fifo_records", "original", "original", "sby", [".*=1"], "proved"),
     ("row10_fifo", 10, "fifo", "original_checked", "m10", "sby", ROW10_LEMMAS, "proved"),
+    ("row16_window", 16, "window", "original", "m16", "sby", ROW16_LEMMAS, "proved"),
 ]
 
 # Harmful changes of the same kinds, which must give a counterexample at
-# the outputs, so the FIFO controls carry no lemma assertions
+# the outputs, so the controls carry no lemma assertions
 CONTROLS = [
     ("control102_records", 102, "records", "original", "c102", "dprove", [], "failed"),
     ("control102_fifo", 102, "fifo_records", "original", "c10", "sby", [], "failed"),
     ("control10_fifo", 10, "fifo", "original_checked", "c10", "sby", [], "failed"),
+    ("control16_window", 16, "window_outputs", "original", "c16", "sby", [], "failed"),
 ]
 
 # Rows whose proof is still open; listed so that the target cannot pass.
 # Row 97 differs at the pins once TURN_SAMPLES is above 2048, outside its
 # stated range, and is unproved inside it.
-OPEN = [(16, "row buffer read schedule"), (97, "even previous-turn bank writes")]
+OPEN = [(97, "even previous-turn bank writes")]
 
 
 def verdict(text):
@@ -92,8 +108,8 @@ def run(entry, folder, pdr_seconds):
                            stderr=subprocess.STDOUT)
         else:
             # The job file names its inputs from the formal folder
-            prefix = pathlib.Path("..") / folder / "runs" / "fifo"
-            subprocess.run(["sby", "-f", "--prefix", str(prefix), "fifo.sby", name],
+            prefix = pathlib.Path("..") / folder / "runs" / cut["job"]
+            subprocess.run(["sby", "-f", "--prefix", str(prefix), cut["job"] + ".sby", name],
                            cwd="formal", stdout=handle, stderr=subprocess.STDOUT)
     seconds = time.monotonic() - start
     return name, row, expected, verdict(log.read_text()), seconds

@@ -23,11 +23,15 @@ Row   Change                                 Outcome
       inverted                               clock edges with a model of the latch gate (SBY,
                                              k-induction, 12 s). The entry is loaded half a cycle
                                              early with the same record and is never read in between.
-16    row window's read request term         Undecided. The mutant reads each group at the second and
-      ``pix_valid && group_start``           third pixel of the group before, which is still in time.
-      inverted                               Eight directed configurations (8 to 4,095 columns,
-                                             short turns, more than 2,048 turns) showed no
-                                             difference. No proof.
+16    row window's read request term         Proved to change no output of the row window and the
+      ``pix_valid && group_start``           noise estimator, on both clock edges with a model of the
+      inverted                               memory ports and a pixel stream whose column steps by one
+                                             or restarts at 0 (SBY, k-induction, 310 s). The mutant
+                                             reads each group at the second and third pixel of the
+                                             group before and in idle cycles, which is still in time,
+                                             and the noise estimator repeats that schedule three
+                                             cycles later. With the read request stuck at 0 the window
+                                             differs at the seventh rising edge.
 22    ``acc_valid`` of the register bridge   Differs only with ``scan_mode`` at 1, where the reset
       without reset                          synchronizers are bypassed and a reset shorter than one
                                              ``clk`` cycle lets the abandoned write land. With
@@ -49,15 +53,25 @@ Row   Change                                 Outcome
 
 Each proof was seen to fail on a harmful change of the same kind. The
 ``pit_hit`` flag with its window condition stuck at 1 gives a
-counterexample at cycle 2, and FIFO entry 8 loaded with the bump record in
+counterexample at cycle 2, FIFO entry 8 loaded with the bump record in
 place of the pit record gives a different ``evt_data`` at the eleventh
-rising edge. The equivalence checker, which pairs registers, reports the
-record stage of row 102 as not equivalent, which is true at that cut
-(log excerpt in ``tools/logs/``).
+rising edge, and the row window's read request stuck at 0 gives a
+different window at the seventh rising edge. The equivalence checker,
+which pairs registers, reports the record stage of row 102 as not
+equivalent, which is true at that cut (log excerpt in ``tools/logs/``).
+
+The proof of row 16 takes the row window and the noise estimator, whose
+reads follow the same schedule three cycles later, with one behavioural
+model of the row memories and one of the noise memories at full depth.
+It drives the pixel column as the resampler does (0 at a row start, then
+up by one for each pixel), which is read from the RTL and not proved.
+
+Row 97 has only a bounded check of the resampler, outside the
+repository, which held for its first 18 steps and is not a proof.
+``make mutant-proofs`` fails while row 97 has no proof.
 
 The bench run ``rst_both`` was seen to fail on an RTL copy whose
 ``acc_valid`` holds through reset, and on a copy whose ``req_level`` is
-never reset. ``make mutant-proofs`` fails while rows 16 and 97 have no
-proof. The directed simulations of rows 16, 22 and 97 ran on throwaway
-bench copies with a behavioural model of the memory, which are not in the
-repository.
+never reset. The directed simulations of rows 16, 22 and 97 ran on
+throwaway bench copies with a behavioural model of the memory, which are
+not in the repository.
