@@ -26,8 +26,13 @@ sdc  = ["constraints/shift.sdc"]
 # Memories
 # ------------------------------------------------------------
 
+# The kit's LEF of the memory states no gate area on its inputs, so an
+# antenna check would not see them. The flow writes a run-time copy with
+# a gate area on each input pin, repairs against it, and sign-off reads
+# the same copy.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
