@@ -37,6 +37,7 @@ B1    trial       rev. B pins, detailed  +0.12     0         +0.12     -        
                   route
 R5    27a0b7a     sign-off, memory LEF   +0.337    0         +0.124    5 (adj.)     0      419,660      ``signoff_r5.rst``
                   with gate areas
+R6    7c2ab07     sign-off, clean clone  +0.337    0         +0.124    5 (adj.)     0      419,660      ``signoff_r6.rst``
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
@@ -47,11 +48,11 @@ B0 and B1 ran scratch scripts on R4's database, so they carry no commit.
 B0's slack is the router's estimate at global route, and B1's comes from
 the router's timing on extracted parasitics, with revision B's budgets.
 
-T1 and R1 to R5 are whole sign-off runs. Their slacks are sign-off's, on
+T1 and R1 to R6 are whole sign-off runs. Their slacks are sign-off's, on
 extracted parasitics, worst over both modes and the three corners (hold
-at ff_n40C_1v95 for R1 to R5, in shift at ss_100C_1v60 for T1). Overflow
+at ff_n40C_1v95 for R1 to R6, in shift at ss_100C_1v60 for T1). Overflow
 there is the global router's count of tracks over its adjusted capacity,
 with free tracks on every such edge, and DRC is the sign-off deck's
 count. T1 ran on a scratch copy of the layout scripts before they were
-committed, so it carries no commit. The area of R1 to R5 is sign-off's
-cell area of the routed design. R2 is ``make signoff`` on a fresh clone.
+committed, so it carries no commit. The area of R1 to R6 is sign-off's
+cell area of the routed design. R2 and R6 are ``make signoff`` on a fresh clone.
