@@ -131,9 +131,9 @@ $(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.def
 
 # One session a corner, each with only that corner's views loaded and
 # extraction as sign-off takes it: maximum RC at the slow corner,
-# minimum at the fast one
+# nominal at the typical one, minimum at the fast one
 CLOCK_INPUT         ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_CORNERS       ?= ss_100C_1v60:max ff_n40C_1v95:min
+CLOCK_CORNERS       ?= ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 CLOCK_MAX_INSERTION ?= 3.5
 CLOCK_MAX_SKEW      ?= 0.6
 KIT_LIB             := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
