@@ -452,8 +452,10 @@ Measured on extracted parasitics, one corner a session:
 Clock      Corner       Insertion (ns)  Skew (ns)  Sinks
 =========  ===========  ==============  =========  ==============
 clk        ss_100C      3.218           0.558      6,418
+clk        tt_025C      1.826           0.347      6,418
 clk        ff_n40C      1.225           0.234      6,418
 reg_clk    ss_100C      2.775           0.008      123
+reg_clk    tt_025C      1.581           0.006      123
 reg_clk    ff_n40C      1.064           0.004      123
 =========  ===========  ==============  =========  ==============
 
