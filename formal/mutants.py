@@ -40,6 +40,17 @@ VARIANTS = {
          "        if (1'b1) begin"),
     ],
 
+    # Row 22: write strobe of the register bridge loaded from take at
+    # every clk edge, also in reset, as with its reset pin tied off
+    "m22": [
+        ("reg_bridge.v", "            acc_valid  <= 1'b0;\n            ack_level  <= 1'b0;\n",
+         "            ack_level  <= 1'b0;\n"),
+        ("reg_bridge.v", "            acc_valid  <= take;\n", ""),
+        ("reg_bridge.v", "    // Fields are copied into clk flops",
+         "    always @(posedge clk)\n        acc_valid <= take;\n\n"
+         "    // Fields are copied into clk flops"),
+    ],
+
     # Original FIFO with its occupancy invariants as assertions, which
     # strengthen the induction of the row 10 proof
     "original_checked": [
@@ -72,6 +83,14 @@ VARIANTS = {
     "c97": [
         ("resampler.v", "wire write_even = smp_take & ~smp_index[0];",
          "wire write_even = smp_take & 1'b1;"),
+    ],
+    "c22": [
+        ("reg_bridge.v", "            acc_valid  <= 1'b0;\n            ack_level  <= 1'b0;\n",
+         "            ack_level  <= 1'b0;\n"),
+        ("reg_bridge.v", "            acc_valid  <= take;\n", ""),
+        ("reg_bridge.v", "    // Fields are copied into clk flops",
+         "    always @(posedge clk)\n        if (rst_n)\n            acc_valid <= take;\n\n"
+         "    // Fields are copied into clk flops"),
     ],
     "c102": [
         ("threshold.v",

@@ -30,6 +30,23 @@ CUTS = {
                            cut=["formal/window_source.v"], harness="formal/window_miter.sv",
                            harness_top="window_miter", two_phase=True,
                            define=["OUTPUTS_ONLY"], job="window"),
+    "port": dict(top="port_source",
+                 rtl=["reset_sync.v", "sync_2ff.v", "reg_bridge.v", "config_regs.v"],
+                 cut=["formal/port_source.v"], harness="formal/port_miter.sv",
+                 harness_top="port_miter", two_phase=True, define=[], job="port"),
+    # Narrowed inputs for the row 22 traces of port.sby, which gate no target
+    "port_trace": dict(top="port_source",
+                       rtl=["reset_sync.v", "sync_2ff.v", "reg_bridge.v", "config_regs.v"],
+                       cut=["formal/port_source.v"], harness="formal/port_miter.sv",
+                       harness_top="port_miter", two_phase=True,
+                       define=["FIXED_CLOCKS", "HOST_PROTOCOL", "PORT_RESET_ONCE",
+                               "CORE_IN_RESET"], job="port"),
+    "port_scan": dict(top="port_source",
+                      rtl=["reset_sync.v", "sync_2ff.v", "reg_bridge.v", "config_regs.v"],
+                      cut=["formal/port_source.v"], harness="formal/port_miter.sv",
+                      harness_top="port_miter", two_phase=True,
+                      define=["SCAN_MODE_ONE", "FIXED_CLOCKS", "HOST_PROTOCOL",
+                              "PORT_RESET_ONCE", "CORE_IN_RESET"], job="port"),
 }
 
 # Entry 8 of the mutant may hold another record than the original's from
@@ -59,6 +76,16 @@ CONTROLS = [
     ("control102_fifo", 102, "fifo_records", "original", "c10", "sby", [], "failed"),
     ("control10_fifo", 10, "fifo", "original_checked", "c10", "sby", [], "failed"),
     ("control16_window", 16, "window_outputs", "original", "c16", "sby", [], "failed"),
+    ("control22_port", 22, "port", "original", "c22", "sby", [], "failed"),
+]
+
+# Runs in which a mutant must differ from the original: row 22 at the
+# register port with scan_mode at 0 (a read across two close rst_n
+# pulses returns the value from before the first one, or the reset
+# value, both of which the interface allows) and with scan_mode at 1
+WITNESSES = [
+    ("trace22_port", 22, "port_trace", "original", "m22", "sby", [], "failed"),
+    ("scan22_port", 22, "port_scan", "original", "m22", "sby", [], "failed"),
 ]
 
 # Rows whose proof is still open; listed so that the target cannot pass.
@@ -119,10 +146,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", default="build/formal")
     parser.add_argument("--controls", action="store_true")
+    parser.add_argument("--witnesses", action="store_true")
     parser.add_argument("--pdr-seconds", type=int, default=900)
     args = parser.parse_args()
     folder = pathlib.Path(args.dir)
-    entries = CONTROLS if args.controls else PROOFS
+    entries = CONTROLS if args.controls else WITNESSES if args.witnesses else PROOFS
     good = True
     for entry in entries:
         name, row, expected, result, seconds = run(entry, folder, args.pdr_seconds)
@@ -130,7 +158,7 @@ def main():
         good = good and ok
         print(f"{name:22s} row {row:3d}  {result:9s} expected {expected:7s} "
               f"{seconds:7.1f} s  {'ok' if ok else 'WRONG'}")
-    if not args.controls:
+    if not args.controls and not args.witnesses:
         for row, what in OPEN:
             good = False
             print(f"{'open':22s} row {row:3d}  undecided ({what}), no proof")
