@@ -23,6 +23,8 @@ def yosys_script(args, gold, gate):
             f"chparam {args.params} {args.top}" if args.params else "",
             f"hierarchy -top {args.top}",
             "proc",
+            "memory -nomap" if args.map_memories else "",
+            "memory_map" if args.map_memories else "",
             "flatten",
             f"rename {args.top} {side}",
             f"design -stash {side}",
@@ -106,6 +108,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--aiger")
     parser.add_argument("--two-phase", action="store_true")
+    parser.add_argument("--map-memories", action="store_true",
+                        help="turn the cut's memories into registers, so that they pair")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)

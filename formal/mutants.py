@@ -84,6 +84,12 @@ VARIANTS = {
         ("resampler.v", "wire write_even = smp_take & ~smp_index[0];",
          "wire write_even = smp_take & 1'b1;"),
     ],
+    # A pixel's earlier previous-turn sample from the other window half,
+    # for the row 97 output run with its lemmas and bank invariant
+    "c97_window": [
+        ("resampler.v", "prev0_s2    <= prev_window[pick_low];",
+         "prev0_s2    <= prev_window[pick_low ^ 3'd4];"),
+    ],
     "c22": [
         ("reg_bridge.v", "            acc_valid  <= 1'b0;\n            ack_level  <= 1'b0;\n",
          "            ack_level  <= 1'b0;\n"),

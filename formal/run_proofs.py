@@ -47,6 +47,24 @@ CUTS = {
                       harness_top="port_miter", two_phase=True,
                       define=["SCAN_MODE_ONE", "FIXED_CLOCKS", "HOST_PROTOCOL",
                               "PORT_RESET_ONCE", "CORE_IN_RESET"], job="port"),
+    "resampler": dict(top="resampler_source", rtl=["sample_in.v", "config_regs.v", "resampler.v"],
+                      cut=["formal/resampler_source.v"], harness="formal/resampler_miter.sv",
+                      harness_top="resampler_miter", two_phase=False, define=[],
+                      job="resampler", map_memories=True),
+    "resampler_outputs": dict(top="resampler_source",
+                              rtl=["sample_in.v", "config_regs.v", "resampler.v"],
+                              cut=["formal/resampler_source.v"], harness="formal/resampler_miter.sv",
+                              harness_top="resampler_miter", two_phase=False,
+                              define=["NO_LEMMAS"], job="resampler", map_memories=True),
+    "banks": dict(top="resampler_source", rtl=["sample_in.v", "config_regs.v", "resampler.v"],
+                  cut=["formal/resampler_source.v"], harness="formal/resampler_miter.sv",
+                  harness_top="resampler_miter", two_phase=False, define=["BANKS"],
+                  job="resampler", map_memories=True),
+    "banks_invariant": dict(top="resampler_source",
+                            rtl=["sample_in.v", "config_regs.v", "resampler.v"],
+                            cut=["formal/resampler_source.v"], harness="formal/resampler_miter.sv",
+                            harness_top="resampler_miter", two_phase=False,
+                            define=["BANKS", "NO_LEMMAS"], job="resampler", map_memories=True),
 }
 
 # Entry 8 of the mutant may hold another record than the original's from
@@ -61,22 +79,37 @@ ROW10_LEMMAS = [r"^(?!.*entry\[8\]).*=1",
 ROW16_LEMMAS = [r"^(?!.*\.(next_word|read_pending|row_en|row_addr|en8|en9|addr8|addr9|"
                 r"noise_en|noise_addr)$).*=1"]
 
+# The row 97 mutant also writes the even bank in idle cycles, so its
+# even write port, the words it reads back and the even entries of its
+# window may differ; the harness holds the lemmas on those. The bank run
+# needs only the sample stream and the configuration alike.
+ROW97_LEMMAS = [r"^(?!.*\.(even_p0_en|even_half_high|even_half_low|even_p0_addr|even_data|"
+                r"even_word|odd_word|prev_window\[[0246]\])$).*=1"]
+ROW97_BANK_LEMMAS = [r"\.u_(sample_in|config)\..*=1"]
+
 # Name, mutant row, cut, original, second design, engine, lemmas, expected
 PROOFS = [
     ("row102_records", 102, "records", "original", "m102", "dprove", [], "proved"),
     ("row102_fifo", 102, "fifo_records", "original", "original", "sby", [".*=1"], "proved"),
     ("row10_fifo", 10, "fifo", "original_checked", "m10", "sby", ROW10_LEMMAS, "proved"),
     ("row16_window", 16, "window", "original", "m16", "sby", ROW16_LEMMAS, "proved"),
+    ("row97_banks", 97, "banks", "original", "m97", "sby", ROW97_BANK_LEMMAS, "proved"),
+    ("row97_resampler", 97, "resampler", "original", "m97", "sby", ROW97_LEMMAS, "proved"),
 ]
 
 # Harmful changes of the same kinds, which must give a counterexample at
-# the outputs, so the controls carry no lemma assertions
+# the outputs, or at the invariant that row 97's bank run proves, so the
+# controls carry no lemma assertions. The last one keeps the lemmas and
+# the bank invariant of row 97's output run, which c97 breaks.
 CONTROLS = [
     ("control102_records", 102, "records", "original", "c102", "dprove", [], "failed"),
     ("control102_fifo", 102, "fifo_records", "original", "c10", "sby", [], "failed"),
     ("control10_fifo", 10, "fifo", "original_checked", "c10", "sby", [], "failed"),
     ("control16_window", 16, "window_outputs", "original", "c16", "sby", [], "failed"),
     ("control22_port", 22, "port", "original", "c22", "sby", [], "failed"),
+    ("control97_banks", 97, "banks_invariant", "original", "c97", "sby", [], "failed"),
+    ("control97_resampler", 97, "resampler_outputs", "original", "c97", "sby", [], "failed"),
+    ("control97_window", 97, "resampler", "original", "c97_window", "sby", ROW97_LEMMAS, "failed"),
 ]
 
 # Runs in which a mutant must differ from the original: row 22 at the
@@ -88,10 +121,8 @@ WITNESSES = [
     ("scan22_port", 22, "port_scan", "original", "m22", "sby", [], "failed"),
 ]
 
-# Rows whose proof is still open; listed so that the target cannot pass.
-# Row 97 differs at the pins once TURN_SAMPLES is above 2048, outside its
-# stated range, and is unproved inside it.
-OPEN = [(97, "even previous-turn bank writes")]
+# Rows whose proof is still open; listed so that the target cannot pass
+OPEN = []
 
 
 def verdict(text):
@@ -122,6 +153,8 @@ def run(entry, folder, pdr_seconds):
         command += ["--define", *cut["define"]]
     if cut["two_phase"]:
         command.append("--two-phase")
+    if cut.get("map_memories"):
+        command.append("--map-memories")
     if lemmas:
         command += ["--lemmas", *lemmas]
     if subprocess.run(command, stdout=subprocess.DEVNULL).returncode:
