@@ -38,6 +38,8 @@ B1    trial       rev. B pins, detailed  +0.12     0         +0.12     -        
 R5    27a0b7a     sign-off, memory LEF   +0.337    0         +0.124    5 (adj.)     0      419,660      ``signoff_r5.rst``
                   with gate areas
 R6    7c2ab07     sign-off, clean clone  +0.337    0         +0.124    5 (adj.)     0      419,660      ``signoff_r6.rst``
+M3    97d950f     mutant survivors 22,   -         -         -         -            -      -            ``mutants_m3.rst``
+                  97
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts

@@ -75,3 +75,7 @@ The bench run ``rst_both`` was seen to fail on an RTL copy whose
 never reset. The directed simulations of rows 16, 22 and 97 ran on
 throwaway bench copies with a behavioural model of the memory, which are
 not in the repository.
+
+Run M3 (``mutants_m3.rst``) found that row 22 also differs with
+``scan_mode`` at 0, between outcomes that the interface allows, and
+proved row 97.
