@@ -37,9 +37,17 @@ Grid columns                   16 to 2,048 (``GRID_COLS``)
 Window                         5 rows by ``KCOLS`` columns
 Record latency                 14 cycles with an empty FIFO, 24 at most
 Event FIFO                     16 records of 64 bits
-Cells                          about 36,000 (set by ``KCOLS``)
+Cells                          about 24,000 at ``KCOLS`` = 7, 48,000 at most
 Memories                       ten 512 x 32, two ports
 =============================  =========================================
+
+The size was first estimated at about 36,000 cells, with the kernel width
+``KCOLS`` to be set between 3 and 7 after a trial synthesis. That synthesis
+(run S1) gave 17,496, 20,655 and 24,025 cells at 3, 5 and 7, so no allowed
+width reaches the estimate. ``KCOLS`` is 7, the widest window, and the
+planned size is about 24,000 cells with every unit at full function. The
+netlist is not padded to reach the first estimate, and the synthesized
+count is now 23,680 cells after later RTL changes.
 
 2 Signal processing
 ===================
@@ -370,6 +378,7 @@ Ten memories, 683.10 x 416.54 um       2.845 mm2
 Standard cells after synthesis         0.309 mm2
 Core of the L at 45%, taps counted     7.162 mm2
 Die (bounding box)                     3,592.60 x 2,401.76 um
+Die area (bounding box)                8.629 mm2, 8.63 mm2 at most
 Notch                                  1,250.28 x 1,071.68 um
 =====================================  ==============
 

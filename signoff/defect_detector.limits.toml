@@ -1,7 +1,7 @@
 # Spiral-scan defect detector partition: the specification's limits
 kind  = "block"
 kit   = "sky130hd"
-cells = 72000                        # ceiling: twice the planned 36,000
+cells = 48000                        # ceiling: twice the planned 24,000 (KCOLS 7)
 
 [[corner]]
 name = "ss_100C_1v60"
@@ -84,3 +84,9 @@ top_supply_layer = "met5"
 [[goal]]
 figure = "bench_pixel_msps"
 min    = 90.0
+
+# Outline at 45% starting utilization over the L, frozen at RTL freeze:
+# bounding box 3,592.60 x 2,401.76 um
+[[goal]]
+figure = "die_area_um2"
+max    = 8630000
