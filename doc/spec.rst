@@ -471,3 +471,89 @@ reg_clk    ff_n40C      1.064           0.004      123
 Sinks are register and memory clock pins; the 20 memory clock pins
 arrive between 2.659 and 3.068 ns at ss, and the 78 clk port registers
 between 2.753 and 3.182 ns.
+
+9 Revision B
+============
+
+9.1 Changes
+-----------
+
+Revision B is the top level's I/O ECO. The top level moves its event
+receiver beside the host interface and the capture block away from the
+notch, so the event bus moves to the west edge and the port budgets of
+the sample stream and the event bus tighten. Logic is unchanged and must
+stay equivalent to the RTL frozen for revision A. Both revisions are
+delivered until the move of the capture block is approved.
+
+The following table gives the port budgets of both revisions in ``func``.
+Budgets count from the mean clock arrival at the port registers, as in
+revision A. The ``shift`` budgets stay at 18 ns.
+
+======================================  ============  ============
+Ports                                   Revision A    Revision B
+======================================  ============  ============
+``smp_*`` (input)                       4.4 ns        5.6 ns
+``evt_valid``, ``evt_data`` (output)    5.0 ns        6.1 ns
+``evt_ready`` (input)                   5.0 ns        6.1 ns
+``reg_*`` (reg_clk, in and out)         18 ns         18 ns
+======================================  ============  ============
+
+The 66 event pins (``evt_ready``, ``evt_valid``, ``evt_data[0]`` to
+``evt_data[63]``) keep their order and move to the lower third of the
+west edge, below 800.6 um from the die's bottom edge. On the south edge
+the run starts at ``evt_ready`` nearest the south-west corner and goes
+east. On the west edge it starts at ``evt_ready`` nearest that corner
+and goes north, on met3 at the 2.72 um pitch of the other west-edge pins,
+level with the FIFO output registers. ``evt_ready`` then has 11.111 - 6.1
+- 0.33 = 4.68 ns before derate to the FIFO output register's enable, as
+planned for revision A's layout.
+
+9.2 Frozen items
+----------------
+
+The following items stay exactly as in revision A's routed database.
+
+* The logic, register names and every flip-flop, latch and clock gate.
+  No flop is added or removed.
+* The clock tree: its buffers, delay cells, clock gates and their copies,
+  their places and their sinks.
+* The ten memories, their places and orientations.
+* The outline, the power grid and every pin other than the 66 event pins,
+  with its shape, layer and place.
+* Revision A's RTL, constraints and layout scripts, so that its database
+  is rebuilt from its own run.
+
+9.3 ECO steps
+-------------
+
+The ECO is a script on a copy of revision A's routed database and writes
+revision B's database in a folder of its own. It runs these steps.
+
+1. Filler cells are removed.
+2. The buffer and inverter chains that served only the long wires from
+   the FIFO output registers and ``evt_ready``'s loads to the south edge
+   are removed. A chain with an odd number of inverters keeps one.
+3. The 66 event pins are placed on the west edge as section 9.1 gives.
+4. Port buffers are moved beside their new pins. Cells are added, resized
+   or moved only where revision B's timing needs it. New and moved cells
+   are legalized with every other cell locked.
+5. Each net whose pins were added, removed or moved loses its wires and is
+   routed again, globally and in detail, with antenna repair.
+6. Filler cells are placed again, and the supply pins connected.
+7. The touched cells are counted against revision A's database.
+
+Revision B has its own SDC for each mode and its own sign-off
+configuration, with revision A's routed database as the start of its
+frozen table.
+
+9.4 Touched cells
+-----------------
+
+Cells are compared by instance name between the two routed databases.
+A cell is added if only revision B has it, removed if only revision A has
+it, resized if its master differs, and moved if its location or
+orientation differs. Filler and tap cells, which have no logic, are not
+counted. Added and resized cells together may number 1,000 at most, and
+moved cells 2,000. The count of rerouted nets is reported with them.
+Setup and hold must be met in both modes at ss, tt and ff, on extracted
+parasitics with 5% OCV, as for revision A.
