@@ -500,13 +500,28 @@ Ports                                   Revision A    Revision B
 
 The 66 event pins (``evt_ready``, ``evt_valid``, ``evt_data[0]`` to
 ``evt_data[63]``) keep their order and move to the lower third of the
-west edge, below 800.6 um from the die's bottom edge. On the south edge
-the run starts at ``evt_ready`` nearest the south-west corner and goes
-east. On the west edge it starts at ``evt_ready`` nearest that corner
-and goes north, on met3 at the 2.72 um pitch of the other west-edge pins,
-level with the FIFO output registers. ``evt_ready`` then has 11.111 - 6.1
-- 0.33 = 4.68 ns before derate to the FIFO output register's enable, as
-planned for revision A's layout.
+west edge, whose top is a third of the die's height (800.58 um) above its
+bottom edge. The order is kept as seen from the south-west corner. On the
+south edge the run starts with ``evt_ready`` nearest that corner and goes
+east. On the west edge it starts with ``evt_ready`` lowest and goes north,
+so ``evt_data[63]`` is highest. The pins lie on met3 at the 2.72 um pitch
+of the other west-edge pins, level with the FIFO output registers, and
+the top edge of the highest pin's shape stays below 800.58 um. The
+coordinates of each pin are given in the integration notes.
+
+The sample and event budgets count from the clock arrival at the port
+register nearest the mean arrival of ``clk``, at each corner, as the
+SDC's reference pin gives it. With a 6.1 ns budget, ``evt_ready`` has
+11.111 - 6.1 - 0.33 = 4.68 ns to the FIFO output register's enable
+before the rest is taken off. The capture register may arrive up to the
+port-register spread (about 0.2 ns at ss) before the
+reference, the early derate takes 5% of its clock arrival (0.15 ns), its
+setup time about 0.3 ns, and the late derate 5% of the path, which leaves
+about 3.7 ns of path at ss. For hold the input delay is 0, so each port
+path must be longer than the hold requirement plus the spread by which
+its register's clock arrives after the reference, at ff, in both modes.
+The layout of revision A closes these paths at revision B's budgets, so
+the ECO only moves pins and rebuffers.
 
 9.2 Frozen items
 ----------------
@@ -519,7 +534,8 @@ The following items stay exactly as in revision A's routed database.
   their places and their sinks.
 * The ten memories, their places and orientations.
 * The outline, the power grid and every pin other than the 66 event pins,
-  with its shape, layer and place.
+  with its shape, layer and place. Pins are placed one at a time, so
+  that no other pin is placed again.
 * Revision A's RTL, constraints and layout scripts, so that its database
   is rebuilt from its own run.
 
@@ -527,24 +543,42 @@ The following items stay exactly as in revision A's routed database.
 -------------
 
 The ECO is a script on a copy of revision A's routed database and writes
-revision B's database in a folder of its own. It runs these steps.
+revision B's database in a folder of its own. Clock-tree cells, clock
+gates, flip-flops, latches, memories and the cells outside the cones of
+the event and sample ports are marked do-not-touch before any step, and
+every cell that the ECO does not change stays locked until the database
+is written. It runs these steps.
 
 1. Filler cells are removed.
-2. The buffer and inverter chains that served only the long wires from
-   the FIFO output registers and ``evt_ready``'s loads to the south edge
-   are removed. A chain with an odd number of inverters keeps one.
-3. The 66 event pins are placed on the west edge as section 9.1 gives.
+2. The buffers and inverter pairs that repair inserted only for the long
+   wires between the event ports and their registers (the FIFO output
+   registers and the loads of ``evt_ready``) are removed. The polarity
+   seen by each load is kept, and logic gates and tie cells stay.
+3. The 66 event pins are placed one at a time on the west edge as section
+   9.1 gives.
 4. Port buffers are moved beside their new pins. Cells are added, resized
-   or moved only where revision B's timing needs it. New and moved cells
-   are legalized with every other cell locked.
-5. Each net whose pins were added, removed or moved loses its wires and is
-   routed again, globally and in detail, with antenna repair.
-6. Filler cells are placed again, and the supply pins connected.
-7. The touched cells are counted against revision A's database.
+   or moved only on the event and sample port paths where revision B's
+   timing needs it, and new cells take names that start with ``eco_``,
+   so that no name of revision A is used again. New and moved cells are
+   legalized with every other cell locked.
+5. Each net whose pins were added, removed, moved or resized loses its
+   wires and is routed again, globally and in detail. Antennas are
+   checked after detailed routing and repaired, and the touched nets
+   routed again, until none is left.
+6. Parasitics are extracted and both modes are timed at ss, tt and ff.
+   A miss is repaired under the same locks and routed again, at most
+   three times.
+7. Filler cells are placed again, and the supply pins connected.
+8. The touched cells are counted against revision A's database, and the
+   frozen items compared.
+9. Revision B's views (GDS, LEF, Liberty, SPEF, netlist and SDC) are
+   written as for revision A.
 
 Revision B has its own SDC for each mode and its own sign-off
 configuration, with revision A's routed database as the start of its
-frozen table.
+frozen table. The scan shift simulation of all eight chains, the reset
+simulation from unknown, the clock figures and the pin check run on
+revision B's database as on revision A's.
 
 9.4 Touched cells
 -----------------
@@ -552,8 +586,9 @@ frozen table.
 Cells are compared by instance name between the two routed databases.
 A cell is added if only revision B has it, removed if only revision A has
 it, resized if its master differs, and moved if its location or
-orientation differs. Filler and tap cells, which have no logic, are not
-counted. Added and resized cells together may number 1,000 at most, and
-moved cells 2,000. The count of rerouted nets is reported with them.
+orientation differs. Antenna diodes count as added. Filler and tap
+cells, which have no logic and are not connected to signals, are not
+counted. Removed cells are reported with the rest. Added and resized
+cells together may number 1,000 at most, and moved cells 2,000. The count of rerouted nets is reported with them.
 Setup and hold must be met in both modes at ss, tt and ff, on extracted
 parasitics with 5% OCV, as for revision A.
