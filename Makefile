@@ -83,8 +83,11 @@ signoff-own: flow-final
 	$(MAKE) --no-print-directory flow-clock
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_INPUT=$(FLOW_RESULTS)/6_final.odb
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a layout change
+SIGNOFF_FLAGS ?=
+
 signoff-run: flow-final
-	signoff run $(CONFIG) --out build/signoff/$(TOP)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 
 # ------------------------------------------------------------
 # Continuous integration

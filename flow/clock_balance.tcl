@@ -6,9 +6,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 # The trees below the taps differ in depth, and the branches of the
 # trunk in length. Each branch whose latest sink arrives early gets
-# delay cells ahead of its first repeater, the longest that fits the
-# gap first; where none fits, a smaller first repeater takes up what is
-# left if one ends nearer the latest branch.
+# delay cells ahead of its first repeater, the one that ends nearest the
+# latest branch first. The shortest pad adds about 0.24 ns at ss, so a
+# gap below about 0.12 ns is taken up by a smaller repeater anywhere
+# along the chain, the one that ends nearest the latest branch.
 set ::pad_cells [list \
     ${::cell_prefix}clkdlybuf4s50_1 \
     ${::cell_prefix}clkdlybuf4s25_1 \
@@ -17,7 +18,7 @@ set ::pad_cells [list \
     ${::cell_prefix}clkbuf_2 \
     ${::cell_prefix}clkbuf_8 \
     ${::cell_prefix}clkbuf_16]
-set ::head_cells [list \
+set ::repeater_cells [list \
     ${::cell_prefix}clkbuf_8 \
     ${::cell_prefix}clkbuf_4]
 set ::tolerance 0.04
@@ -125,9 +126,25 @@ set ::pad_cells [lsort -command {apply {{a b} {
     expr {$::cell_delays($a) < $::cell_delays($b) ? 1 : $::cell_delays($a) > $::cell_delays($b) ? -1 : 0}}}} $::pad_cells]
 puts "clock balance: pad delays [join [lmap cell $::pad_cells {format %.3f $::cell_delays($cell)}] { }] ns"
 
-# Ends of the branches after a change to the one at head
-proc try_size {head cell} {
-    [$head getInst] swapMaster [[ord::get_db] findMaster $cell]
+# Repeaters of the chain that starts at head, pads left out
+proc chain_repeaters {head} {
+    set found {}
+    set inst [$head getInst]
+    while 1 {
+        if {[string match "*clkbuf_*" [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+        set loads [branch_heads [list [[$inst findITerm X] getNet]]]
+        if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] findITerm X] eq "NULL"} {
+            return $found
+        }
+        set inst [[lindex $loads 0] getInst]
+    }
+}
+
+# End of the branch at head with one repeater resized
+proc try_size {head inst cell} {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
     estimate_parasitics -placement
     return [latest_below $head]
 }
@@ -146,11 +163,15 @@ for {set round 0} {$round < $rounds} {incr round} {
         if {$gap <= $::tolerance} {
             continue
         }
+        # The pad that ends nearest the latest branch, even past it, as
+        # long as it halves the gap at least
         set chosen ""
+        set error $gap
         foreach cell $::pad_cells {
-            if {$::cell_delays($cell) <= $gap + $::tolerance} {
+            set miss [expr {abs($gap - $::cell_delays($cell))}]
+            if {$miss < $error && $miss <= max($gap / 2, $::tolerance)} {
                 set chosen $cell
-                break
+                set error $miss
             }
         }
         if {$chosen ne ""} {
@@ -158,18 +179,26 @@ for {set round 0} {$round < $rounds} {incr round} {
             incr padded
             continue
         }
-        # No pad fits: a smaller first repeater, where one ends nearer
-        set best_master [[$head getInst] getMaster]
+        # No pad fits: a smaller repeater, where one ends nearer
         set best $end
-        foreach cell $::head_cells {
-            set trial [try_size $head $cell]
-            if {$trial <= $target && $trial > $best} {
-                set best $trial
-                set best_master [[$head getInst] getMaster]
+        set best_change {}
+        foreach inst [chain_repeaters $head] {
+            set original [$inst getMaster]
+            foreach cell $::repeater_cells {
+                if {$cell eq [$original getName]} {
+                    continue
+                }
+                set trial [try_size $head $inst $cell]
+                if {$trial <= $target && $trial > $best} {
+                    set best $trial
+                    set best_change [list $inst $cell]
+                }
             }
+            $inst swapMaster $original
         }
-        [$head getInst] swapMaster $best_master
-        if {$best > $end} {
+        if {$best_change ne {}} {
+            lassign $best_change inst cell
+            $inst swapMaster [[ord::get_db] findMaster $cell]
             incr resized
         }
     }
