@@ -39,7 +39,7 @@ FLOW_STEPS = do-1_synth \
     do-2_floorplan do-2_floorplan.sdc \
     do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-.PHONY: flow-place flow-cts flow-grt flow-route flow-final flow-clock flow-check flow-views flow-clean
+.PHONY: flow-place flow-cts flow-grt flow-route flow-final flow-clock flow-clock-branches flow-check flow-views flow-clean
 
 flow-place: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_REPORTS)/3_3_place_gp.png
 
@@ -154,6 +154,19 @@ flow-clock: $(CLOCK_INPUT) $(SRAM_LIB)
 	    sed -n '/^clock figures/,$$p' $$report; \
 	done; \
 	exit $$status
+
+# Arrivals by trunk branch at ss, on the parasitics that flow-clock
+# extracted there
+flow-clock-branches: $(FLOW_REPORTS)/clock_ss_100C_1v60.rpt
+	FLOW_DB=$(CLOCK_INPUT) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_CORNER=ss_100C_1v60 \
+	FLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
+	FLOW_SPEF=$(FLOW_REPORTS)/clock_ss_100C_1v60.spef \
+	$(LAYPNR) -exit $(CURDIR)/flow/clock_branches.tcl > $(FLOW_REPORTS)/clock_branches_ss.rpt 2>&1 \
+	    || { tail -n 20 $(FLOW_REPORTS)/clock_branches_ss.rpt; exit 1; }
+	sed -n '/^clock branches/,$$p' $(FLOW_REPORTS)/clock_branches_ss.rpt
+
+$(FLOW_REPORTS)/clock_ss_100C_1v60.rpt: $(CLOCK_INPUT)
+	$(MAKE) --no-print-directory flow-clock CLOCK_CORNERS=ss_100C_1v60:max
 
 # ------------------------------------------------------------
 # Floorplan and scan check
