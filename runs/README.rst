@@ -40,6 +40,9 @@ R5    27a0b7a     sign-off, memory LEF   +0.337    0         +0.124    5 (adj.) 
 R6    7c2ab07     sign-off, clean clone  +0.337    0         +0.124    5 (adj.)     0      419,660      ``signoff_r6.rst``
 M3    97d950f     mutant survivors 22,   -         -         -         -            -      -            ``mutants_m3.rst``
                   97
+R7    342bf55     sign-off, clean clone  +0.316    0         +0.113    11 (adj.)    0      421,164      ``signoff_r7.rst``
+                  with skew fix,
+                  --record
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
@@ -50,11 +53,11 @@ B0 and B1 ran scratch scripts on R4's database, so they carry no commit.
 B0's slack is the router's estimate at global route, and B1's comes from
 the router's timing on extracted parasitics, with revision B's budgets.
 
-T1 and R1 to R6 are whole sign-off runs. Their slacks are sign-off's, on
+T1 and R1 to R7 are whole sign-off runs. Their slacks are sign-off's, on
 extracted parasitics, worst over both modes and the three corners (hold
-at ff_n40C_1v95 for R1 to R6, in shift at ss_100C_1v60 for T1). Overflow
+at ff_n40C_1v95 for R1 to R7, in shift at ss_100C_1v60 for T1). Overflow
 there is the global router's count of tracks over its adjusted capacity,
 with free tracks on every such edge, and DRC is the sign-off deck's
 count. T1 ran on a scratch copy of the layout scripts before they were
-committed, so it carries no commit. The area of R1 to R6 is sign-off's
-cell area of the routed design. R2 and R6 are ``make signoff`` on a fresh clone.
+committed, so it carries no commit. The area of R1 to R7 is sign-off's
+cell area of the routed design. R2, R6 and R7 are ``make signoff`` on a fresh clone.
