@@ -5,6 +5,7 @@
 SHELL  := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/defect_detector.toml
+REVB_CONFIG := signoff/defect_detector_revb.toml
 
 include tools/tools.mk
 include formal/formal.mk
@@ -12,7 +13,7 @@ include formal/formal.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all ci cases check-cases model-test function bench place check-place flow-constraints early \
-        signoff signoff-own signoff-run clean
+        signoff signoff-own signoff-run signoff-revb-own signoff-revb-run clean
 
 all: ci
 
@@ -68,14 +69,15 @@ early: $(FLOW_RESULTS)/3_3_place_gp.def
 # Sign-off of the routed partition
 # ------------------------------------------------------------
 
-# The own checks on the routed database come first: scan shift through
+# The own checks on each routed database come first: scan shift through
 # all eight chains, reset from unknown on the routed netlist, clock
-# insertion and skew at ss and ff, and the floorplan's utilization over
-# the L, pin sides and macro orientation. Then the sign-off command,
-# whole, in both modes.
+# insertion and skew at each corner, and the floorplan (revision A) or
+# the pin move (revision B). Then the sign-off command, whole, in both
+# modes. Revision B is the ECO on revision A's routed database.
 ROUTED_SIM_DIR = build/sims-routed
+REVB_SIM_DIR   = build/sims-revb
 
-signoff: signoff-own signoff-run
+signoff: signoff-own signoff-run signoff-revb-own signoff-revb-run
 
 signoff-own: flow-final
 	$(MAKE) --no-print-directory sim-scan SIM_DIR=$(ROUTED_SIM_DIR) SCAN_DB=$(FLOW_RESULTS)/6_final.odb
@@ -88,6 +90,17 @@ SIGNOFF_FLAGS ?=
 
 signoff-run: flow-final
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
+
+signoff-revb-own: eco
+	$(MAKE) --no-print-directory sim-scan SIM_DIR=$(REVB_SIM_DIR) SCAN_DB=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory sim-xcheck-netlist SIM_DIR=$(REVB_SIM_DIR) XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory eco-clock
+	$(MAKE) --no-print-directory eco-check
+	$(MAKE) --no-print-directory eco-timing
+	$(MAKE) --no-print-directory eco-budgets
+
+signoff-revb-run: eco
+	signoff run $(REVB_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_revb
 
 # ------------------------------------------------------------
 # Continuous integration
