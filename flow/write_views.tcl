@@ -1,12 +1,11 @@
 # ------------------------------------------------------------
-# write_views.tcl : hand-off views of one corner
+# write_views.tcl : timing model of one corner
 # ------------------------------------------------------------
 
 # One session for each corner: with several corners loaded, a timing
 # model gets the slow corner's clock-to-output at the fast one too.
-set corner    $::env(VIEW_CORNER)
-set view_dir  $::env(VIEW_DIR)
-file mkdir $view_dir
+set corner $::env(VIEW_CORNER)
+set model  $::env(VIEW_MODEL)
 
 read_db $::env(FLOW_DB)
 foreach lib $::env(VIEW_LIBS) {
@@ -14,21 +13,15 @@ foreach lib $::env(VIEW_LIBS) {
 }
 
 # ------------------------------------------------------------
-# Parasitics
+# Constraints
 # ------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-write_spef $view_dir/defect_detector_$corner.spef
-
-# ------------------------------------------------------------
-# Timing model
-# ------------------------------------------------------------
-
-# The SDC without its driving cells, which would otherwise be counted
-# into every arc of the model
+# The hand-off SDC without its driving cells, which would otherwise be
+# counted into every arc of the model
+set model_sdc [file join [file dirname $model] model_$corner.sdc]
 set sdc_in  [open $::env(VIEW_SDC)]
-set sdc_out [open $view_dir/model_$corner.sdc w]
+set sdc_out [open $model_sdc w]
+puts $sdc_out "# Written by flow/write_views.tcl from $::env(VIEW_SDC) without its driving cells"
 foreach line [split [read $sdc_in] "\n"] {
     if {![string match "set_driving_cell*" [string trim $line]]} {
         puts $sdc_out $line
@@ -37,16 +30,11 @@ foreach line [split [read $sdc_in] "\n"] {
 close $sdc_in
 close $sdc_out
 
-set ::clock_tree_built 1
-read_sdc $view_dir/model_$corner.sdc
-read_spef $view_dir/defect_detector_$corner.spef
-write_timing_model -library_name defect_detector_$corner $view_dir/defect_detector_$corner.lib
+read_sdc $model_sdc
+read_spef $::env(VIEW_SPEF)
 
 # ------------------------------------------------------------
-# Corner-free views, written once
+# Model
 # ------------------------------------------------------------
 
-if {$corner eq $::env(VIEW_FIRST_CORNER)} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/defect_detector.lef
-    write_verilog $view_dir/defect_detector.v
-}
+write_timing_model -library_name defect_detector_$corner $model
