@@ -1,36 +1,110 @@
 # ------------------------------------------------------------
-# views.mk : hand-off views from the routed database
+# views.mk : hand-off views of both revisions
 # ------------------------------------------------------------
 
-VIEW_DIR      ?= build/views
-ROUTED_DB     ?= $(FLOW_RESULTS)/6_final.odb
-ROUTED_GDS    ?= $(FLOW_RESULTS)/6_final.gds
-VIEW_KIT_LIB   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-VIEW_RC        = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-VIEW_SRAM_LIB  = $(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
-VIEW_CORNERS   = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_WORK          ?= build/views
+VIEW_REVISIONS     ?= revA revB
+VIEW_CORNERS        = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES          = func shift
+VIEW_CHECK_CORNERS  = ss_100C_1v60 ff_n40C_1v95
+VIEW_KIT_LIB        = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+VIEW_RC             = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+VIEW_SRAM_LIB       = $(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
+STA                ?= $(shell command -v sta)
+PYTHON_EXE         ?= python3
 
-# RC rules of each corner: slow with maximum, fast with minimum
+# Revision A is the flow's own routed run, whose last stage writes the
+# database with the DEF. Revision B is the I/O ECO's copy, which no rule
+# here builds: without it, its views stop with an error.
+view_results  = $(FLOW_WORK)/results/sky130hd/defect_detector/$(if $(filter revB,$(1)),revb,base)
+view_database = $(if $(filter revB,$(1)),$(addprefix $(call view_results,$(1))/6_final.,odb def gds),\
+                $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds)
+view_sdc      = constraints/$(if $(filter revB,$(1)),revb/)$(2).sdc
+view_libs     = $(VIEW_KIT_LIB)/sky130_fd_sc_hd__$(1).lib $(VIEW_SRAM_LIB)
+
+# Extraction rules of each corner: slow with maximum, fast with minimum
 rc_of = $(if $(findstring ss_,$(1)),max,$(if $(findstring ff_,$(1)),min,nom))
 
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/defect_detector_$(corner).lib) \
-       $(VIEW_DIR)/defect_detector.gds $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
+# Views of one revision, in $(VIEW_WORK)/REVISION
+view_files = $(addprefix $(VIEW_WORK)/$(1)/, defect_detector.gds defect_detector.lef defect_detector.v \
+    $(foreach corner,$(VIEW_CORNERS),defect_detector_$(corner).lib defect_detector_$(corner).spef) \
+    $(addsuffix .sdc,$(VIEW_MODES)))
 
-# Each corner in a session of its own
-$(VIEW_DIR)/defect_detector_%.lib: $(ROUTED_DB) flow/write_views.tcl $(VIEW_SRAM_LIB)
-	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* VIEW_FIRST_CORNER=$(firstword $(VIEW_CORNERS)) VIEW_DIR=$(VIEW_DIR) \
-	FLOW_DB=$(ROUTED_DB) VIEW_SDC=constraints/func.sdc \
-	VIEW_LIBS="$(VIEW_KIT_LIB)/sky130_fd_sc_hd__$*.lib $(VIEW_SRAM_LIB)" \
-	VIEW_RC_RULES=$(VIEW_RC).$(call rc_of,$*).calibre \
-	$(LAYPNR) -exit flow/write_views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
-	    || { tail -n 20 $(VIEW_DIR)/views_$*.log; exit 1; }
+.PHONY: views views-check $(addprefix views-,$(VIEW_REVISIONS))
+views: $(addprefix views-,$(VIEW_REVISIONS))
 
-$(VIEW_DIR)/defect_detector.gds: $(ROUTED_GDS)
-	mkdir -p $(VIEW_DIR)
-	cp $< $@
+# ------------------------------------------------------------
+# Rules of one revision
+# ------------------------------------------------------------
 
-$(VIEW_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(VIEW_DIR)
-	cp $< $@
+define view_rules
+views-$(1): $(call view_files,$(1))
+
+# Parasitics, one session a corner
+$(VIEW_WORK)/$(1)/defect_detector_%.spef: $(call view_database,$(1)) flow/extract_view.tcl
+	@mkdir -p $$(@D)
+	FLOW_DB=$(call view_results,$(1))/6_final.odb VIEW_SPEF=$$@ \
+	VIEW_RC_RULES=$(VIEW_RC).$$(call rc_of,$$*).calibre \
+	$(LAYPNR) -exit flow/extract_view.tcl > $$(@D)/extract_$$*.log 2>&1 \
+	    || { tail -n 20 $$(@D)/extract_$$*.log; exit 1; }
+
+# Hand-off SDC of each mode, read with every corner as sign-off reads it
+$(VIEW_WORK)/$(1)/%.sdc: $(call view_sdc,$(1),%) $(call view_database,$(1)) flow/handoff_sdc.tcl flow/common.tcl \
+        $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/$(1)/defect_detector_$(corner).spef) \
+        $(VIEW_SRAM_LIB) $(FLOW_VIEWS)/$(SRAM_NAME).lef
+	VIEW_REVISION=$(1) VIEW_SDC_IN=$$< VIEW_SDC_OUT=$$@ VIEW_DEF=$(call view_results,$(1))/6_final.def \
+	VIEW_LEFS="$(FLOW_LEFS)" VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MACRO_LIBS=$(VIEW_SRAM_LIB) \
+	VIEW_CELL_LIBS="$(foreach corner,$(VIEW_CORNERS),$(VIEW_KIT_LIB)/sky130_fd_sc_hd__$(corner).lib)" \
+	VIEW_SPEFS="$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/$(1)/defect_detector_$(corner).spef)" \
+	$(OPENROAD) -no_init -exit flow/handoff_sdc.tcl > $$(@D)/sdc_$$*.log 2>&1 \
+	    || { tail -n 20 $$(@D)/sdc_$$*.log; exit 1; }
+
+# Timing model, one session a corner, from the functional hand-off SDC
+$(VIEW_WORK)/$(1)/defect_detector_%.lib: $(VIEW_WORK)/$(1)/defect_detector_%.spef $(VIEW_WORK)/$(1)/func.sdc \
+        $(call view_database,$(1)) flow/write_views.tcl $(VIEW_SRAM_LIB)
+	FLOW_DB=$(call view_results,$(1))/6_final.odb VIEW_CORNER=$$* VIEW_MODEL=$$@ \
+	VIEW_SPEF=$$< VIEW_SDC=$(VIEW_WORK)/$(1)/func.sdc VIEW_LIBS="$$(call view_libs,$$*)" \
+	$(LAYPNR) -exit flow/write_views.tcl > $$(@D)/model_$$*.log 2>&1 \
+	    || { tail -n 20 $$(@D)/model_$$*.log; exit 1; }
+
+# Abstract and netlist
+$(VIEW_WORK)/$(1)/defect_detector.lef $(VIEW_WORK)/$(1)/defect_detector.v &: $(call view_database,$(1)) \
+        flow/write_abstract.tcl flow/common.tcl $(VIEW_SRAM_LIB)
+	@mkdir -p $$(@D)
+	FLOW_DB=$(call view_results,$(1))/6_final.odb VIEW_LIBS="$(call view_libs,$(firstword $(VIEW_CORNERS)))" \
+	VIEW_LEF=$(VIEW_WORK)/$(1)/defect_detector.lef VIEW_NETLIST=$(VIEW_WORK)/$(1)/defect_detector.v \
+	$(LAYPNR) -exit flow/write_abstract.tcl > $$(@D)/abstract.log 2>&1 \
+	    || { tail -n 20 $$(@D)/abstract.log; exit 1; }
+	@grep -E '^(abstract|netlist):' $$(@D)/abstract.log
+
+# Layout with its pin shapes drawn
+$(VIEW_WORK)/$(1)/defect_detector.gds: $(call view_database,$(1)) flow/gds_pins.py
+	@mkdir -p $$(@D)
+	$(PYTHON_EXE) flow/gds_pins.py $(call view_results,$(1))/6_final.gds $$@
+endef
+
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(revision))))
+
+# ------------------------------------------------------------
+# Hand-off SDC in the integrator's timer
+# ------------------------------------------------------------
+
+# One plain sta session for each revision, mode and slow or fast corner,
+# with the view netlist, SPEF and SDC; log in check_MODE_CORNER.log.
+# VIEW_CHECK_SDC replaces the hand-off SDC, to try the check itself.
+define view_check
+.PHONY: views-check-$(1)-$(2)-$(3)
+views-check: views-check-$(1)-$(2)-$(3)
+views-check-$(1)-$(2)-$(3): $(call view_files,$(1)) flow/check_views.tcl
+	@VIEW_REVISION=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_LIBS="$(call view_libs,$(3))" \
+	VIEW_NETLIST=$(VIEW_WORK)/$(1)/defect_detector.v VIEW_SPEF=$(VIEW_WORK)/$(1)/defect_detector_$(3).spef \
+	VIEW_SDC=$(or $(VIEW_CHECK_SDC),$(VIEW_WORK)/$(1)/$(2).sdc) \
+	$(STA) -no_init -exit flow/check_views.tcl > $(VIEW_WORK)/$(1)/check_$(2)_$(3).log 2>&1; \
+	status=$$$$?; \
+	grep '^views-check' $(VIEW_WORK)/$(1)/check_$(2)_$(3).log \
+	    || { echo "views-check $(1) $(2) $(3): no verdict, exit $$$$status"; exit 1; }; \
+	exit $$$$status
+endef
+
+$(foreach revision,$(VIEW_REVISIONS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),\
+    $(eval $(call view_check,$(revision),$(mode),$(corner))))))
