@@ -78,37 +78,37 @@ No.  Failing case                                            Severity  Fix      
 The plan of revision B (specification, section 9) was reviewed against
 the requirements alone before the ECO was written. Ten faults were
 shown, none of them high. The section was fixed for each, and the
-following table gives the test or run that covers it. B2 is the
-sign-off run of revision B.
+following table gives the test or run that covers it. B3 is the
+sign-off run of revision B that passed, after B2 (``runs/signoff_b2.rst``).
 
 ===  ======================================================  ========  ===========================================  ======================================
 No.  Failing case                                            Severity  Fix                                          Covered by
 ===  ======================================================  ========  ===========================================  ======================================
-14   The 4.68 ns of ``evt_ready`` leaves out the capture     Medium    The reference is the port register nearest   sign-off B2, slack in both modes at
-     register's early arrival, derate and setup, about 1               the mean at each corner; the deductions      ss, tt and ff; ``make eco-timing``
+14   The 4.68 ns of ``evt_ready`` leaves out the capture     Medium    The reference is the register nearest the    sign-off B3, slack in both modes at
+     register's early arrival, derate and setup, about 1               clock's mean at each corner; the deductions  ss, tt and ff; ``make eco-timing``
      ns; a fixed latency would be right at ss only, and                and the hold condition are stated
      hold at ff would be judged from the wrong edge
 15   A new buffer that takes a removed cell's name counts    Medium    New cells start with ``eco_``; removed       ECO count (``make eco``) against the
-     as moved or not at all; removed cells and diodes go               cells are reported and diodes count as       frozen figures of B2
+     as moved or not at all; removed cells and diodes go               cells are reported and diodes count as       frozen figures of B3
      uncounted                                                         added
-16   Repair acts on every violating path and can resize a    Medium    Clock cells, flops, latches, memories and    sign-off B2, ``frozen`` (logic,
+16   Repair acts on every violating path and can resize a    Medium    Clock cells, flops, latches, memories and    sign-off B3, ``frozen`` (logic,
      FIFO output register, a frozen flop and clock sink                cells outside the port cones are             clock_tree); ECO count of flops
                                                                        do-not-touch
-17   A resized cell's pins move but its nets are not         Medium    Nets of resized cells are rerouted; other    sign-off B2, ``routing`` and
+17   A resized cell's pins move but its nets are not         Medium    Nets of resized cells are rerouted; other    sign-off B3, ``routing`` and
      rerouted; diode legalization moves neighbours; no                 cells stay locked; antennas are checked      ``antenna``
      antenna check after detailed routing                              after detailed routing and repaired
-18   Nothing times the design after the reroute              Medium    Extraction and timing at three corners in    ``make eco-timing``; sign-off B2,
-                                                                       both modes, repaired at most three times     ``slack``
+18   Nothing times the design after the reroute              Medium    Extraction and timing at three corners in    ``make eco-timing``; sign-off B3,
+                                                                       both modes after the reroute                 ``slack``
 19   "Same pin order" read clockwise puts ``evt_data[63]``   Medium    ``evt_ready`` lowest, ``evt_data[63]``       ``make eco-check`` (edge, layer,
      lowest, so the top's bus would cross itself                       highest; coordinates in the integration      pitch, order); integration notes
                                                                        notes
 20   "Below 800.6 um" is 0.013 um above a third of the       Low       The bound is taken from the database and     ``make eco-check``
      die's height                                                      applied to the top of the highest shape
-21   An inverter kept once for a whole ``evt_ready`` tree    Low       Only repair buffers and inverter pairs are   sign-off B2, ``equiv`` and ``rtl``;
-     can flip some loads; tie cells stay at the old place;             removed, polarity is kept for each load;     scan shift of all eight chains on
-     scan paths are not in the equivalence check                       the scan shift simulation runs on revision   revision B's netlist
-                                                                       B
-22   Placing pins as a group places every unfixed pin        Low       Pins are placed one at a time; every other   ``make eco-check``; sign-off B2,
+21   An inverter kept once for a whole ``evt_ready`` tree    Low       Only single-load chains are removed, one     sign-off B3, ``equiv`` and ``rtl``;
+     can flip some loads; tie cells stay at the old place;             inverter kept where a chain has an odd       scan shift of all eight chains on
+     scan paths are not in the equivalence check                       count; the scan shift simulation runs on     revision B's netlist
+                                                                       revision B
+22   Placing pins as a group places every unfixed pin        Low       Pins are placed one at a time; every other   ``make eco-check``; sign-off B3,
      again                                                             pin is compared with revision A              ``frozen`` (pins, pin_order)
 23   The section lists no views for revision B               Low       A step writes revision B's views as for      ``make views``, ``make views-check``
                                                                        revision A

@@ -509,9 +509,9 @@ of the other west-edge pins, level with the FIFO output registers, and
 the top edge of the highest pin's shape stays below 800.58 um. The
 coordinates of each pin are given in the integration notes.
 
-The sample and event budgets count from the clock arrival at the port
-register nearest the mean arrival of ``clk``, at each corner, as the
-SDC's reference pin gives it. With a 6.1 ns budget, ``evt_ready`` has
+The sample and event budgets count from the clock arrival at the
+register nearest the mean arrival of ``clk`` over its registers, at each
+corner, as the SDC's reference pin gives it. With a 6.1 ns budget, ``evt_ready`` has
 11.111 - 6.1 - 0.33 = 4.68 ns to the FIFO output register's enable
 before the rest is taken off. The capture register may arrive up to the
 port-register spread (about 0.2 ns at ss) before the
@@ -550,10 +550,12 @@ every cell that the ECO does not change stays locked until the database
 is written. It runs these steps.
 
 1. Filler cells are removed.
-2. The buffers and inverter pairs that repair inserted only for the long
-   wires between the event ports and their registers (the FIFO output
-   registers and the loads of ``evt_ready``) are removed. The polarity
-   seen by each load is kept, and logic gates and tie cells stay.
+2. The single-load chains of buffers and inverters that served only the
+   long wires between the event ports and their registers (the FIFO
+   output registers and the loads of ``evt_ready``) are removed, with
+   the antenna cells on those wires. A chain with an odd number of
+   inverters keeps one, so the polarity seen by each load is kept, and
+   logic gates and tie cells stay.
 3. The 66 event pins are placed one at a time on the west edge as section
    9.1 gives.
 4. Port buffers are moved beside their new pins. Cells are added, resized
@@ -565,9 +567,9 @@ is written. It runs these steps.
    wires and is routed again, globally and in detail. Antennas are
    checked after detailed routing and repaired, and the touched nets
    routed again, until none is left.
-6. Parasitics are extracted and both modes are timed at ss, tt and ff.
-   A miss is repaired under the same locks and routed again, at most
-   three times.
+6. Parasitics are extracted and both modes are timed at ss, tt and ff
+   (``make eco-timing``). A miss fails the check and is repaired in the
+   script under the same locks before sign-off.
 7. Filler cells are placed again, and the supply pins connected.
 8. The touched cells are counted against revision A's database, and the
    frozen items compared.

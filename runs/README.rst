@@ -43,6 +43,11 @@ M3    97d950f     mutant survivors 22,   -         -         -         -        
 R7    342bf55     sign-off, clean clone  +0.316    0         +0.113    11 (adj.)    0      421,164      ``signoff_r7.rst``
                   with skew fix,
                   --record
+B2    7cc3adc     rev. B ECO sign-off,   +0.315    0         +0.112    -            0      420,404      ``signoff_b2.rst``
+                  frozen pin order
+                  fails
+B3    26a04e4     rev. B ECO sign-off,   +0.315    0         +0.112    -            0      420,404      ``signoff_b2.rst``
+                  --release
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
@@ -50,10 +55,13 @@ before the outline and pin scripts were committed, so they carry no
 commit. Their worst slack is the placer's estimate.
 
 B0 and B1 ran scratch scripts on R4's database, so they carry no commit.
+B2 and B3 signed off revision B, the ECO of ``make eco`` on R7's
+database, with ``signoff/defect_detector_revb.toml``. The ECO reroutes
+only the touched nets, so the global router's overflow is not given.
 B0's slack is the router's estimate at global route, and B1's comes from
 the router's timing on extracted parasitics, with revision B's budgets.
 
-T1 and R1 to R7 are whole sign-off runs. Their slacks are sign-off's, on
+T1, R1 to R7, B2 and B3 are whole sign-off runs. Their slacks are sign-off's, on
 extracted parasitics, worst over both modes and the three corners (hold
 at ff_n40C_1v95 for R1 to R7, in shift at ss_100C_1v60 for T1). Overflow
 there is the global router's count of tracks over its adjusted capacity,
