@@ -95,11 +95,12 @@ script then writes the SDC again with these changes.
 
 A reference register keeps sign-off's definition of the budgets at every
 corner in one file. An explicit latency would need one SDC for each
-corner, since the mean arrival of ``clk`` runs from 1.078 ns at ff to
-2.887 ns at ss. Sign-off itself reads one corner a session and takes the
-register nearest the mean at that corner. On revision A, every port
-path's setup and hold slack at ss and ff, in both modes, is within 4 ps
-of the slack given by the project's SDC with that per-corner choice.
+corner, since the mean arrival of ``clk`` runs from 1.144 ns at ff to
+3.065 ns at ss. Sign-off itself reads one corner a session and takes the
+register nearest the mean at that corner. On the layout of run R6, every
+port path's setup and hold slack at ss and ff, in both modes, was within
+4 ps of the slack given by the project's SDC with that per-corner
+choice. That comparison was not repeated on R7's layout.
 
 The hand-off SDC needs the view netlist, since its reference pins lie
 inside it. A top that times the partition by its Liberty model reads no
