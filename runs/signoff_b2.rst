@@ -120,7 +120,7 @@ and the record check compared B3's figures with those that B2 wrote.
 The worst setup path of revision B in ``func`` at ss is inside the
 partition, as in revision A::
 
-    u_kernel_bump.coef[72]$_DFFE_PP0P_ -> ...   0.3151   slack (MET)
+    u_kernel_bump.coef[72] -> u_kernel_bump.row_offset[2].col_offset[1].part_high[13]   0.3151   slack (MET)
 
 The worst port path is ``evt_ready`` to the FIFO output register, which
 revision B's ECO improved by removing the south-edge chain::

@@ -94,6 +94,11 @@ The goals are the pixel rate (90.001, at least 90) and the die area
 a clone without the locked files' source. The ``rtl`` check now rests
 917 of 20,251 compare points on random simulation (925 in R6).
 
+The worst setup path (func, ss) and the worst hold path (ff) were these::
+
+    u_kernel_bump.coef[72] -> u_kernel_bump.row_offset[2].col_offset[1].part_high[13]   0.3161   slack (MET)
+    reg_wdata[7] -> u_reg_bridge.wdata_pin[7]                                         0.1129   slack (MET)
+
 Before sign-off, ``signoff run --only slack`` with revision B's budgets
 on the same database gave +0.208 ns at ss in ``func``, on
 ``evt_ready`` to ``u_event_fifo.evt_data[63]``, whose register's clock
