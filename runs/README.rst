@@ -48,6 +48,11 @@ B2    7cc3adc     rev. B ECO sign-off,   +0.315    0         +0.112    -        
                   fails
 B3    26a04e4     rev. B ECO sign-off,   +0.315    0         +0.112    -            0      420,404      ``signoff_b2.rst``
                   --release
+R8    e6bbafb     release 1.0, both      +0.316,   0         +0.113,   11 (adj.)    0      421,164,     ``signoff_r8.rst``
+                  revisions, clean       +0.315              +0.112                        420,404
+                  clone
+R9    8bcd797     rev. A sign-off,       +0.316    0         +0.113    11 (adj.)    0      421,164      ``signoff_r8.rst``
+                  --release
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
@@ -61,11 +66,12 @@ only the touched nets, so the global router's overflow is not given.
 B0's slack is the router's estimate at global route, and B1's comes from
 the router's timing on extracted parasitics, with revision B's budgets.
 
-T1, R1 to R7, B2 and B3 are whole sign-off runs. Their slacks are sign-off's, on
+T1, R1 to R9, B2 and B3 are whole sign-off runs. Their slacks are sign-off's, on
 extracted parasitics, worst over both modes and the three corners (hold
-at ff_n40C_1v95 for R1 to R7, in shift at ss_100C_1v60 for T1). Overflow
+at ff_n40C_1v95 for R1 to R9, in shift at ss_100C_1v60 for T1). Overflow
 there is the global router's count of tracks over its adjusted capacity,
 with free tracks on every such edge, and DRC is the sign-off deck's
 count. T1 ran on a scratch copy of the layout scripts before they were
-committed, so it carries no commit. The area of R1 to R7 is sign-off's
-cell area of the routed design. R2, R6 and R7 are ``make signoff`` on a fresh clone.
+committed, so it carries no commit. The area of R1 to R9 is sign-off's
+cell area of the routed design. R2, R6, R7 and R8 are ``make signoff`` on a fresh clone, and R8 gives
+revision A's figures first and revision B's second.
