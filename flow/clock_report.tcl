@@ -27,6 +27,9 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# A routed database is timed on the parasitics extracted as sign-off
+# extracts them (flow/extract_rc.tcl); one that is not routed yet, on
+# the placement estimate.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -36,10 +39,12 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(FLOW_RC_RULES)
-    write_spef $::env(FLOW_SPEF)
+    if {![info exists ::env(FLOW_SPEF)] || $::env(FLOW_SPEF) eq ""} {
+        puts "Error: the database is routed, and no extracted SPEF is given"
+        exit 1
+    }
     read_spef $::env(FLOW_SPEF)
-    set parasitics "extracted ([file tail $::env(FLOW_RC_RULES)])"
+    set parasitics "extracted ([file tail $::env(FLOW_SPEF)])"
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"

@@ -22,13 +22,9 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# SPEF of the extracting session
-if {$::env(FLOW_EXTRACT)} {
-    extract_parasitics -ext_model_file $::env(FLOW_RC_RULES)
-    write_spef $::env(FLOW_SPEF)
-}
+# Parasitics extracted as sign-off extracts them (flow/extract_rc.tcl)
 read_spef $::env(FLOW_SPEF)
-set parasitics "extracted ([file tail $::env(FLOW_RC_RULES)])"
+set parasitics "extracted ([file tail $::env(FLOW_SPEF)])"
 
 # ------------------------------------------------------------
 # Port groups
