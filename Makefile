@@ -71,9 +71,10 @@ early: $(FLOW_RESULTS)/3_3_place_gp.def
 
 # The own checks on each routed database come first: scan shift through
 # all eight chains, reset from unknown on the routed netlist, clock
-# insertion and skew at each corner, and the floorplan (revision A) or
-# the pin move (revision B). Then the sign-off command, whole, in both
-# modes. Revision B is the ECO on revision A's routed database.
+# insertion and skew at each corner, the floorplan (revision A) or the
+# pin move (revision B), and the spare cells. Then the sign-off
+# command, whole, in both modes. Revision B is the ECO on revision A's
+# routed database.
 ROUTED_SIM_DIR = build/sims-routed
 REVB_SIM_DIR   = build/sims-revb
 
@@ -84,6 +85,7 @@ signoff-own: flow-final
 	$(MAKE) --no-print-directory sim-xcheck-netlist SIM_DIR=$(ROUTED_SIM_DIR) XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory flow-clock
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_INPUT=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory flow-spares
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a layout change
 SIGNOFF_FLAGS ?=
@@ -98,6 +100,7 @@ signoff-revb-own: eco
 	$(MAKE) --no-print-directory eco-check
 	$(MAKE) --no-print-directory eco-timing
 	$(MAKE) --no-print-directory eco-budgets
+	$(MAKE) --no-print-directory eco-spares
 
 signoff-revb-run: eco
 	signoff run $(REVB_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_revb

@@ -594,3 +594,163 @@ counted. Removed cells are reported with the rest. Added and resized
 cells together may number 1,000 at most, and moved cells 2,000. The count of rerouted nets is reported with them.
 Setup and hold must be met in both modes at ss, tt and ff, on extracted
 parasitics with 5% OCV, as for revision A.
+
+10 Spare cells
+==============
+
+10.1 Purpose and mix
+--------------------
+
+Spare cells let a late functional change be made by changing metal
+layers only, with every cell of the layout where it was. They are added
+to revision A and therefore stand in both revisions. The RTL is not
+changed by them, and they take part in no function until a change
+connects them.
+
+Spares come in clusters, each with its own tie cell. Every cluster holds
+the same mix, which the following table gives.
+
+=====================================  ==============================  =====
+Function                               Cell                            Count
+=====================================  ==============================  =====
+Inverter, two strengths                ``inv_2``, ``inv_4``            2, 1
+Buffer, two strengths                  ``buf_2``, ``buf_4``            1, 1
+NAND2                                  ``nand2_2``                     2
+NOR2                                   ``nor2_2``                      2
+AND-OR-invert, OR-AND-invert           ``a21oi_2``, ``o21ai_2``        1, 1
+XOR2                                   ``xor2_2``                      1
+MUX2                                   ``mux2_2``                      1
+Flip-flop with asynchronous reset,     ``dfrtp_1``                     2 (21
+``clk``                                                                clusters)
+Flip-flop with asynchronous reset,     ``dfrtp_1``                     2 (3
+``reg_clk``                                                            clusters)
+Tie cell                               ``conb_1``                      1
+=====================================  ==============================  =====
+
+There are 26 clusters, 412 spare cells in all: 338 gates, 42 ``clk``
+flip-flops, 6 ``reg_clk`` flip-flops and 26 tie cells. That is 1.7% of
+the 23,680 synthesized cells, within the 1% to 3% that the requirements
+allow. The number follows from two needs. The count of clusters is set by
+reach (section 10.2), so that a change's new wires stay short. The
+content of a cluster is set by the size of the late fixes that the
+design reviews found (``doc/design_review.rst``, tables 1 to 3): a
+qualifying gate, an inverted condition, a held bit or a stall flag, each
+a few gates and at most two flip-flops in one unit. One cluster serves
+such a fix, and every unit has two or more clusters within reach. More
+spares would add placement density in the detector channel, which is the
+congested part of the layout, for changes that a metal-only fix could
+not carry anyway.
+
+The gates are drive-2 cells beside the drive-4 inverter and buffer, so
+that a spare can drive a few hundred micrometres of new wire at ss. The
+flip-flops are the drive-1 variant, the one to which power recovery
+downsized the drive-2 flip-flops of the first build, where nothing else
+holds them. XOR2 and MUX2 are included because the datapath's fixes are as
+likely to be in a compare or a select as in a control term.
+
+10.2 Placement
+--------------
+
+Clusters are spread over the standard-cell area of the L, with more of
+them where the logic is dense. The following table gives the centre of
+each cluster in micrometres from the die's south-west corner, and the
+unit it mainly serves.
+
+=========  ==================  ============  ============  ===================================
+Clusters   x (um)              y (um)        Spare flops   Area
+=========  ==================  ============  ============  ===================================
+c01        300                 665           none          Detector channel, west end
+c02-c04    600, 900, 1,200     665           clk           Event FIFO, record packer
+c05-c08    1,450 to 2,200      600           clk           Window, kernels, threshold
+           (250 apart)
+c09-c12    2,500 to 3,400      665           clk           Threshold, noise estimator
+           (300 apart)
+c13-c16    150                 250, 1,000,   c15 clk,      West strip beside the memories
+                               1,550, 2,100  others none
+c17-c18    600, 1,000          1,380         clk, reg_clk  Register bridge
+c19-c21    1,400, 1,800,       1,380         clk           Resampler, configuration
+           2,150                                           registers, towards the notch corner
+c22        600                 1,700         clk, reg_clk  Register bridge
+c23        450                 2,000         none          Sample input side
+c24-c26    1,050, 1,550,       2,000         clk           Resampler, previous-turn banks
+           2,050
+=========  ==================  ============  ============  ===================================
+
+Each unit is within reach of a metal-only change: every register of the
+design lies within 450 um (Manhattan) of a cluster centre, which keeps a
+new wire to a spare under about 0.1 ns at ss on met2 and met3. Cells in
+the channels between two memories are farther, up to about 800 um, and
+a change there takes its spares from the cluster at the channel's mouth.
+
+Clusters keep out of the congested channels. No cluster stands within
+30 um of a memory, so none lies in a 120 um channel between two
+memories, and none lies within 150 um of the notch's inner corner, where
+the channels between ``u_row5``, ``u_prev_odd`` and the notch meet. The
+global route of run R7 left its last overflow in the detector channel
+between x = 1,500 and 2,300 um, at its north edge (y = 670 to 860 um)
+and at the mouth of the channel between ``u_row4`` and ``u_row5``. The
+four clusters of that stretch stand at y = 600 um, below the overflow.
+
+10.3 Ties and protection
+------------------------
+
+Each input of a spare is tied through the tie cell of its own cluster:
+gate inputs and flip-flop data to its low output, flip-flop resets to its
+high output, so a change breaks one short tie wire to free an input.
+Outputs are left unconnected. The spare gates, the tie cells and the tie
+nets are marked do-not-touch, so that repair, resizing and buffer
+removal leave them as placed. A conb_1 keeps one free site on each side,
+as every tie cell of the layout does.
+
+10.4 Spare flip-flops
+---------------------
+
+The spare flip-flops are connected to their clock pin's net when they
+are inserted, so clock tree synthesis takes them as sinks of their
+domain's tree, and a change wires only their data and reset pins. Their
+clock load counts in the insertion delay and skew of section 8. They are
+not marked do-not-touch, because the tree builder stops at a
+do-not-touch sink. Their data input is tied low and their reset tied
+inactive.
+
+The spare flip-flops are plain ``dfrtp`` cells and stand outside the
+eight scan chains, which keep the lengths of section 5.3. A change that
+uses a spare flip-flop adds a register that scan neither loads nor
+observes. In ``shift`` it captures functional data on each clock edge
+and drives only the logic the change gives it, so the chains still shift
+correctly, but the faults around it are not covered by the scan
+patterns. A change that needs the register under scan control must use a
+scan flip-flop of the netlist instead, which is not metal-only.
+
+10.5 Metal-only changes
+-----------------------
+
+A metal-only change may alter the contacts from local interconnect to
+met1 (mcon), met1 to met4 and the vias between them. Every layer below
+mcon, local interconnect included, and met5 with via4, which carry the
+power grid, stay as they are. Sign-off's frozen table then keeps
+``base_layers`` against the routed database before the change, which
+holds every cell, filler included, in its place and with its master,
+and names the changed layers.
+
+The change's netlist is made as the sign-off documentation describes
+for functional patches. The changed RTL is synthesized, and the fan-in
+cones of the changed registers are copied into the routed database
+(register names match, gate and net names do not), each new gate mapped
+onto a spare of the same function in the nearest cluster. The gates that
+become dead are disconnected and left in place as new spares. The nets
+that the change touches lose their wires and are routed again,
+incrementally, on the allowed layers. The resynthesized netlist is then
+the netlist against which the routed one is proved equivalent.
+
+10.6 Checks
+-----------
+
+``make flow-spares`` lists the spares of a routed database with their
+cell, cluster, place, ties and clock, and fails if a spare is removed or
+resized, has lost a tie, lies more than 60 um from its cluster's centre,
+has lost its do-not-touch mark, drives a load, or is a flip-flop that
+is not on its clock's tree. It also gives the reach of every unit's
+registers to the nearest cluster, and fails beyond 450 um, and the
+utilization over the L with and without the spares. It runs on both
+revisions.

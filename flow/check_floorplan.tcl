@@ -516,12 +516,20 @@ proc next_in_chain {net} {
     return $found
 }
 
-# Scan flops
+# Scan flops; spare flops stay off the chains until a metal change uses one
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[is_flop $inst]} {
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+            continue
+        }
         lappend flops $inst
     }
+}
+if {$spare_flops} {
+    puts "spare flops off the chains: $spare_flops"
 }
 set plain {}
 foreach inst $flops {

@@ -193,11 +193,16 @@ set clock_name [$trunk_port getName]
 # Registers and memory pins form the tap groups; the clock gates near
 # each tap get a branch of their own, so that their registers, one gate
 # later, come out near the others.
+# Spare flops join the nearest group afterwards, so that they do not
+# move the groups of the design's own sinks.
 set gates {}
 set sinks {}
+set spares {}
 foreach iterm [loads_of $clock_net] {
     if {[is_clock_gate [$iterm getInst]]} {
         lappend gates $iterm
+    } elseif {[string match spare_* [[$iterm getInst] getName]]} {
+        lappend spares $iterm
     } else {
         lappend sinks $iterm
     }
@@ -205,8 +210,7 @@ foreach iterm [loads_of $clock_net] {
 set count [expr {int(ceil(double([llength $sinks]) / $::tap_sinks))}]
 lassign [group_sinks $sinks $count] groups centres
 
-set gate_groups [lrepeat [llength $centres] {}]
-foreach iterm $gates {
+proc nearest_centre {iterm centres} {
     lassign [sink_point $iterm] x y
     set nearest 0
     set best ""
@@ -218,6 +222,16 @@ foreach iterm $gates {
             set nearest $k
         }
     }
+    return $nearest
+}
+foreach iterm $spares {
+    set k [nearest_centre $iterm $centres]
+    lset groups $k [concat [lindex $groups $k] [list $iterm]]
+}
+
+set gate_groups [lrepeat [llength $centres] {}]
+foreach iterm $gates {
+    set nearest [nearest_centre $iterm $centres]
     lset gate_groups $nearest [concat [lindex $gate_groups $nearest] [list $iterm]]
 }
 

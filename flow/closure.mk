@@ -6,7 +6,7 @@
 # Repair and detailed placement
 # ------------------------------------------------------------
 
-export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/region_release.tcl
+export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/place_hooks.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/tie_padding.tcl
 
 # ------------------------------------------------------------

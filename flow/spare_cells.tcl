@@ -1,0 +1,152 @@
+# ------------------------------------------------------------
+# spare_cells.tcl : spare-cell clusters after global placement
+# ------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spare_plan.tcl]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# Clusters stand this far from macros, and from the notch's inner corner
+set macro_clearance 30
+set notch_clearance 150
+set row_length      32
+
+# ------------------------------------------------------------
+# Clock nets, before the tree
+# ------------------------------------------------------------
+
+set clock_nets [dict create]
+foreach clock {clk reg_clk} {
+    set bterm [$block findBTerm $clock]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "spares: no net on clock pin $clock"
+    }
+    dict set clock_nets $clock [$bterm getNet]
+}
+
+# ------------------------------------------------------------
+# Cluster places
+# ------------------------------------------------------------
+
+set core [$block getCoreArea]
+lassign [core_notch_corner] notch_x notch_y
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+
+proc place_fault {name x y} {
+    upvar core core notch_x notch_x notch_y notch_y macros macros
+    upvar macro_clearance macro_clearance notch_clearance notch_clearance
+    set px [dbu $x]
+    set py [dbu $y]
+    if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} {
+        return "outside the core"
+    }
+    if {$px > $notch_x - [dbu $notch_clearance] && $py > $notch_y - [dbu $notch_clearance]} {
+        return "in the notch or within $notch_clearance um of its corner"
+    }
+    set gap [dbu $macro_clearance]
+    foreach box $macros {
+        if {$px > [$box xMin] - $gap && $px < [$box xMax] + $gap
+            && $py > [$box yMin] - $gap && $py < [$box yMax] + $gap} {
+            return "within $macro_clearance um of a macro"
+        }
+    }
+    return ""
+}
+
+# ------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------
+
+proc connect {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "spares: [$inst getName] has no pin $pin"
+    }
+    $iterm connect $net
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set counts [dict create]
+set inserted 0
+foreach {cluster x y flops} $::spare_clusters {
+    set fault [place_fault $cluster $x $y]
+    if {$fault ne ""} {
+        error "spares: cluster $cluster at ($x, $y) um is $fault"
+    }
+
+    # Tie cell and its two nets
+    set tie [odb::dbInst_create $block [$db findMaster $::spare_tie] [spare_tie_name $cluster]]
+    set low  [odb::dbNet_create $block spare_${cluster}_lo]
+    set high [odb::dbNet_create $block spare_${cluster}_hi]
+    connect $tie LO $low
+    connect $tie HI $high
+    set cells [list $tie]
+
+    foreach member [spare_members $cluster $flops] {
+        lassign $member name master_name clock
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "spares: no cell $master_name"
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        if {$clock eq ""} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $low
+                }
+            }
+        } else {
+            connect $inst D $low
+            connect $inst RESET_B $high
+            connect $inst CLK [dict get $clock_nets $clock]
+        }
+        lappend cells $inst
+        dict incr counts $master_name
+        incr inserted
+    }
+
+    # Rows of about 32 um from the centre; legalization follows
+    set left [expr {[dbu $x] - [dbu $row_length] / 2}]
+    set cx $left
+    set cy [expr {[dbu $y] - $row_height}]
+    foreach inst $cells {
+        set width [[$inst getMaster] getWidth]
+        if {$cx + $width > $left + [dbu $row_length]} {
+            set cx $left
+            set cy [expr {$cy + $row_height}]
+        }
+        $inst setLocation $cx $cy
+        $inst setPlacementStatus PLACED
+        set cx [expr {$cx + $width + $site_width}]
+    }
+    dict incr counts $::spare_tie
+}
+
+# Gates, ties and tie nets keep out of repair and resizing; the flops
+# stay free for the tree builder
+foreach {cluster x y flops} $::spare_clusters {
+    [$block findInst [spare_tie_name $cluster]] setDoNotTouch 1
+    [$block findNet spare_${cluster}_lo] setDoNotTouch 1
+    [$block findNet spare_${cluster}_hi] setDoNotTouch 1
+    foreach member [spare_members $cluster $flops] {
+        lassign $member name master_name clock
+        if {$clock eq ""} {
+            [$block findInst $name] setDoNotTouch 1
+        }
+    }
+}
+global_connect
+
+puts "spares: $inserted cells and [expr {[llength $::spare_clusters] / 4}] ties in [expr {[llength $::spare_clusters] / 4}] clusters"
+dict for {master count} $counts {
+    puts [format "spares: %-28s %4d" $master $count]
+}
