@@ -22,7 +22,7 @@ ECO_FILL_CELLS = $(addprefix sky130_fd_sc_hd__, fill_1 fill_2 fill_4 fill_8)
 
 ECO_FLOW_MAKE  = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) SDC_FILE=$(abspath $(ECO_SDC))
 
-.PHONY: eco eco-check eco-clock eco-timing eco-budgets
+.PHONY: eco eco-check eco-clock eco-timing eco-budgets eco-spares
 
 eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/6_final.png
 
@@ -91,43 +91,49 @@ eco-check: $(ECO_CHECK_INPUT) $(ECO_REFERENCE)
 # ------------------------------------------------------------
 
 ECO_DB ?= $(ECO_RESULTS)/6_final.odb
+ECO_SPEF_DIR ?= $(ECO_REPORTS)
+ECO_SPEFS     = $(foreach c,$(CLOCK_CORNERS),$(ECO_SPEF_DIR)/rc_$(c).spef)
 
-eco-clock: $(ECO_DB) $(SRAM_LIB)
+# Parasitics of the ECO's routed DEF, as for revision A
+$(eval $(call extract_rules,$(ECO_REPORTS),$(ECO_RESULTS)/6_final.def))
+
+eco-clock: $(ECO_DB) $(SRAM_LIB) $(ECO_SPEFS)
 	@mkdir -p $(ECO_REPORTS)
 	@status=0; \
-	for pair in $(CLOCK_CORNERS); do \
-	    corner=$${pair%:*}; \
+	for corner in $(CLOCK_CORNERS); do \
 	    report=$(ECO_REPORTS)/clock_$$corner.rpt; \
 	    FLOW_DB=$(ECO_DB) FLOW_SDC=$(abspath $(ECO_SDC)) FLOW_CORNER=$$corner \
 	    FLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
-	    FLOW_RC_RULES=$(KIT_RC).$${pair#*:}.calibre FLOW_SPEF=$(ECO_REPORTS)/clock_$$corner.spef \
+	    FLOW_SPEF=$(ECO_SPEF_DIR)/rc_$$corner.spef \
 	    CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
 	    $(LAYPNR) -exit $(CURDIR)/flow/clock_report.tcl > $$report 2>&1 || status=1; \
 	    sed -n '/^clock figures/,$$p' $$report; \
 	done; \
 	exit $$status
 
-# One session a corner and mode, func extracting
+# One session a corner and mode
 TIMING_SDC_DIR ?= constraints/revb
 
-eco-timing: $(ECO_DB) $(SRAM_LIB)
+eco-timing: $(ECO_DB) $(SRAM_LIB) $(ECO_SPEFS)
 	@mkdir -p $(ECO_REPORTS)
 	@status=0; \
-	for pair in $(CLOCK_CORNERS); do \
-	    corner=$${pair%:*}; \
+	for corner in $(CLOCK_CORNERS); do \
 	    for mode in func shift; do \
 	        report=$(ECO_REPORTS)/timing_$${mode}_$$corner.rpt; \
 	        FLOW_DB=$(ECO_DB) FLOW_SDC=$(abspath $(TIMING_SDC_DIR))/$$mode.sdc \
 	        FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_THREADS=$(ECO_THREADS) \
 	        FLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
-	        FLOW_EXTRACT=$$([ $$mode = func ] && echo 1 || echo 0) \
-	        FLOW_RC_RULES=$(KIT_RC).$${pair#*:}.calibre FLOW_SPEF=$(ECO_REPORTS)/timing_$$corner.spef \
+	        FLOW_SPEF=$(ECO_SPEF_DIR)/rc_$$corner.spef \
 	        $(LAYPNR) -exit $(CURDIR)/flow/eco_timing.tcl > $$report 2>&1 || status=1; \
 	        sed -n '/^timing figures/,$$p' $$report | grep -v '^timing figures: all'; \
 	    done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "eco-timing: failed, reports in $(ECO_REPORTS)"; fi; \
 	exit $$status
+
+# Spares of revision B, unchanged by the ECO
+eco-spares: $(ECO_DB)
+	@$(MAKE) --no-print-directory flow-spares SPARES_DB=$(ECO_DB)
 
 # Revision B's budgets as the SDC sets them. Sign-off's sdc check holds
 # the ports to the first matching entry, which is revision A's locked

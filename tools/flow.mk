@@ -39,7 +39,8 @@ FLOW_STEPS = do-1_synth \
     do-2_floorplan do-2_floorplan.sdc \
     do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-.PHONY: flow-place flow-cts flow-grt flow-route flow-final flow-clock flow-clock-branches flow-check flow-views flow-clean
+.PHONY: flow-place flow-cts flow-grt flow-route flow-final flow-clock flow-clock-branches flow-check flow-views flow-clean \
+        flow-spares flow-spares-fault
 
 flow-place: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_REPORTS)/3_3_place_gp.png
 
@@ -92,7 +93,8 @@ $(FLOW_REPORTS)/3_3_place_gp.png: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_VIEWS)
 # Each stage starts from the database of the one before; a changed hook
 # reruns its stage and those after it.
 FLOW_CLOSURE  := $(CURDIR)/flow/closure.mk
-PLACE_HOOKS   := $(addprefix $(CURDIR)/flow/, region_release.tcl tie_padding.tcl)
+PLACE_HOOKS   := $(addprefix $(CURDIR)/flow/, place_hooks.tcl region_release.tcl spare_cells.tcl spare_plan.tcl \
+    common.tcl tie_padding.tcl)
 CTS_HOOKS     := $(addprefix $(CURDIR)/flow/, tie_padding.tcl clock_trunk.tcl clock_balance.tcl post_cts.tcl)
 ROUTE_HOOKS   := $(addprefix $(CURDIR)/flow/, route_layers.tcl antenna_repair.tcl)
 
@@ -126,29 +128,56 @@ $(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.def
 	$(OPENROAD) -no_init -exit $(CURDIR)/flow/routed_picture.tcl
 
 # ------------------------------------------------------------
+# Parasitics of a routed layout, as sign-off extracts them
+# ------------------------------------------------------------
+
+# One openroad session a corner, from the routed DEF: laypnr's extractor
+# gave 5.8% more capacitance than sign-off's on R7's layout, and openroad
+# cannot read laypnr's database. Cut layers take the kit's resistances.
+KIT_LIB             := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+KIT_RC              := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+KIT_CUTS            := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+RC_CORNERS          := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# Extraction rules of each corner: slow with maximum, fast with minimum
+rc_of = $(if $(findstring ss_,$(1)),max,$(if $(findstring ff_,$(1)),min,nom))
+
+# $(1): folder of the SPEF files, $(2): routed DEF
+define extract_rules
+$(1)/rc_%.spef: $(2) $(CURDIR)/flow/extract_rc.tcl $(FLOW_VIEWS)/$(SRAM_NAME).lef
+	@mkdir -p $$(@D)
+	EXTRACT_DEF=$(2) EXTRACT_LEFS="$(FLOW_LEFS)" EXTRACT_CUTS=$(KIT_CUTS) \
+	EXTRACT_RULES=$(KIT_RC).$$(call rc_of,$$*).calibre EXTRACT_SPEF=$$@.tmp \
+	$(OPENROAD) -no_init -threads 1 -exit $(CURDIR)/flow/extract_rc.tcl > $(1)/rc_$$*.log 2>&1 \
+	    || { tail -n 20 $(1)/rc_$$*.log; rm -f $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call extract_rules,$(FLOW_REPORTS),$(FLOW_RESULTS)/6_final.def))
+
+# ------------------------------------------------------------
 # Clock tree figures
 # ------------------------------------------------------------
 
 # One session a corner, each with only that corner's views loaded and
-# extraction as sign-off takes it: maximum RC at the slow corner,
-# nominal at the typical one, minimum at the fast one
+# the parasitics above: maximum RC at the slow corner, nominal at the
+# typical one, minimum at the fast one. A database that is not routed
+# (CLOCK_SPEF_DIR empty) is timed on the placement estimate.
 CLOCK_INPUT         ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_CORNERS       ?= ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+CLOCK_SPEF_DIR      ?= $(FLOW_REPORTS)
+CLOCK_CORNERS       ?= $(RC_CORNERS)
 CLOCK_MAX_INSERTION ?= 3.5
 CLOCK_MAX_SKEW      ?= 0.6
-KIT_LIB             := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-KIT_RC              := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 SRAM_LIB             = $(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
 
-flow-clock: $(CLOCK_INPUT) $(SRAM_LIB)
+flow-clock: $(CLOCK_INPUT) $(SRAM_LIB) $(if $(CLOCK_SPEF_DIR),$(foreach c,$(CLOCK_CORNERS),$(CLOCK_SPEF_DIR)/rc_$(c).spef))
 	@mkdir -p $(FLOW_REPORTS)
 	@status=0; \
-	for pair in $(CLOCK_CORNERS); do \
-	    corner=$${pair%:*}; \
+	for corner in $(CLOCK_CORNERS); do \
 	    report=$(FLOW_REPORTS)/clock_$$corner.rpt; \
 	    FLOW_DB=$(CLOCK_INPUT) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_CORNER=$$corner \
 	    FLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
-	    FLOW_RC_RULES=$(KIT_RC).$${pair#*:}.calibre FLOW_SPEF=$(FLOW_REPORTS)/clock_$$corner.spef \
+	    FLOW_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/rc_$$corner.spef) \
 	    CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
 	    $(LAYPNR) -exit $(CURDIR)/flow/clock_report.tcl > $$report 2>&1 || status=1; \
 	    sed -n '/^clock figures/,$$p' $$report; \
@@ -156,17 +185,45 @@ flow-clock: $(CLOCK_INPUT) $(SRAM_LIB)
 	exit $$status
 
 # Arrivals by trunk branch at ss, on the parasitics that flow-clock
-# extracted there
-flow-clock-branches: $(FLOW_REPORTS)/clock_ss_100C_1v60.rpt
+# reads there
+flow-clock-branches: $(CLOCK_SPEF_DIR)/rc_ss_100C_1v60.spef
 	FLOW_DB=$(CLOCK_INPUT) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_CORNER=ss_100C_1v60 \
 	FLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
-	FLOW_SPEF=$(FLOW_REPORTS)/clock_ss_100C_1v60.spef \
+	FLOW_SPEF=$< \
 	$(LAYPNR) -exit $(CURDIR)/flow/clock_branches.tcl > $(FLOW_REPORTS)/clock_branches_ss.rpt 2>&1 \
 	    || { tail -n 20 $(FLOW_REPORTS)/clock_branches_ss.rpt; exit 1; }
 	sed -n '/^clock branches/,$$p' $(FLOW_REPORTS)/clock_branches_ss.rpt
 
-$(FLOW_REPORTS)/clock_ss_100C_1v60.rpt: $(CLOCK_INPUT)
-	$(MAKE) --no-print-directory flow-clock CLOCK_CORNERS=ss_100C_1v60:max
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# Each spare of flow/spare_plan.tcl on the routed database: cell, place,
+# ties, clock tree, and the reach of every register to a cluster
+SPARES_DB ?= $(FLOW_RESULTS)/6_final.odb
+
+flow-spares: $(SPARES_DB)
+	@FLOW_DB=$(SPARES_DB) $(LAYPNR) -exit $(CURDIR)/flow/check_spares.tcl > $(basename $(SPARES_DB)).spares.rpt 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|spares)' $(basename $(SPARES_DB)).spares.rpt || echo "spares-check: no verdict"; \
+	exit $$status
+
+# The check on a scratch copy with one tie lost, one spare resized, one
+# removed and one flop off its tree must fail on each
+SPARES_FAULT_DB = $(FLOW_WORK)/spares_fault/6_final.odb
+
+flow-spares-fault: $(SPARES_DB) tests/cases/spares_fault.tcl
+	@mkdir -p $(dir $(SPARES_FAULT_DB))
+	@FLOW_DB=$(SPARES_DB) FAULT_DB=$(SPARES_FAULT_DB) $(LAYPNR) -exit tests/cases/spares_fault.tcl \
+	    > $(dir $(SPARES_FAULT_DB))/fault.log 2>&1 || { tail -n 20 $(dir $(SPARES_FAULT_DB))/fault.log; exit 1; }
+	@if $(MAKE) --no-print-directory flow-spares SPARES_DB=$(SPARES_FAULT_DB); then \
+	    echo "flow-spares-fault: the check passed a damaged database"; exit 1; fi
+	@report=$(basename $(SPARES_FAULT_DB)).spares.rpt; \
+	for finding in 'spare_c05_nand2_2_0/A: tied to' 'spare_c10_inv_2_1: resized' \
+	               'spare_c20_xor2_2_0: removed' 'spare_c17_clk_flop_1: on the clk pin'; do \
+	    grep -q "^FAIL $$finding" $$report || { echo "flow-spares-fault: no finding '$$finding'"; exit 1; }; \
+	done; \
+	echo "flow-spares-fault: the check failed on all four faults"
 
 # ------------------------------------------------------------
 # Floorplan and scan check

@@ -8,7 +8,6 @@ VIEW_CORNERS        = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES          = func shift
 VIEW_CHECK_CORNERS  = ss_100C_1v60 ff_n40C_1v95
 VIEW_KIT_LIB        = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-VIEW_RC             = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEW_SRAM_LIB       = $(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
 STA                ?= $(shell command -v sta)
 PYTHON_EXE         ?= python3
@@ -22,8 +21,8 @@ view_database = $(if $(filter revB,$(1)),$(addprefix $(call view_results,$(1))/6
 view_sdc      = constraints/$(if $(filter revB,$(1)),revb/)$(2).sdc
 view_libs     = $(VIEW_KIT_LIB)/sky130_fd_sc_hd__$(1).lib $(VIEW_SRAM_LIB)
 
-# Extraction rules of each corner: slow with maximum, fast with minimum
-rc_of = $(if $(findstring ss_,$(1)),max,$(if $(findstring ff_,$(1)),min,nom))
+# Folder of each revision's extracted SPEF files
+view_spef_dir = $(if $(filter revB,$(1)),$(ECO_REPORTS),$(FLOW_REPORTS))
 
 # Views of one revision, in $(VIEW_WORK)/REVISION
 view_files = $(addprefix $(VIEW_WORK)/$(1)/, defect_detector.gds defect_detector.lef defect_detector.v \
@@ -40,13 +39,11 @@ views: $(addprefix views-,$(VIEW_REVISIONS))
 define view_rules
 views-$(1): $(call view_files,$(1))
 
-# Parasitics, one session a corner
-$(VIEW_WORK)/$(1)/defect_detector_%.spef: $(call view_database,$(1)) flow/extract_view.tcl
+# Parasitics, one session a corner, extracted as sign-off extracts them
+# (flow/extract_rc.tcl, the rule in tools/flow.mk)
+$(VIEW_WORK)/$(1)/defect_detector_%.spef: $(call view_spef_dir,$(1))/rc_%.spef
 	@mkdir -p $$(@D)
-	FLOW_DB=$(call view_results,$(1))/6_final.odb VIEW_SPEF=$$@ \
-	VIEW_RC_RULES=$(VIEW_RC).$$(call rc_of,$$*).calibre \
-	$(LAYPNR) -exit flow/extract_view.tcl > $$(@D)/extract_$$*.log 2>&1 \
-	    || { tail -n 20 $$(@D)/extract_$$*.log; exit 1; }
+	cp $$< $$@
 
 # Hand-off SDC of each mode, read with every corner as sign-off reads it
 $(VIEW_WORK)/$(1)/%.sdc: $(call view_sdc,$(1),%) $(call view_database,$(1)) flow/handoff_sdc.tcl flow/common.tcl \
