@@ -608,53 +608,54 @@ changed by them, and they take part in no function until a change
 connects them.
 
 Spares come in clusters, each with its own tie cell. Every cluster holds
-the same mix, which the following table gives.
+the gates, diodes and tie cell that the following table gives. Spare
+flip-flops are added by clock domain, as the table of section 10.2 gives.
 
-=====================================  ==============================  =====
+=====================================  ==============================  ==========
 Function                               Cell                            Count
-=====================================  ==============================  =====
+=====================================  ==============================  ==========
 Inverter, two strengths                ``inv_2``, ``inv_4``            2, 1
 Buffer, two strengths                  ``buf_2``, ``buf_4``            1, 1
 NAND2                                  ``nand2_2``                     2
 NOR2                                   ``nor2_2``                      2
 AND-OR-invert, OR-AND-invert           ``a21oi_2``, ``o21ai_2``        1, 1
 XOR2                                   ``xor2_2``                      1
-MUX2                                   ``mux2_2``                      1
-Flip-flop with asynchronous reset,     ``dfrtp_1``                     2 (21
-``clk``                                                                clusters)
-Flip-flop with asynchronous reset,     ``dfrtp_1``                     2 (3
-``reg_clk``                                                            clusters)
+MUX2                                   ``mux2_2``                      2
+Antenna diode                          ``diode_2``                     2
 Tie cell                               ``conb_1``                      1
-=====================================  ==============================  =====
+Scan flip-flop with asynchronous       ``sdfrtp_1``                    2 a domain,
+reset, ``clk`` or ``reg_clk``                                          where held
+=====================================  ==============================  ==========
 
-There are 26 clusters, 412 spare cells in all: 338 gates, 42 ``clk``
-flip-flops, 6 ``reg_clk`` flip-flops and 26 tie cells. That is 1.7% of
-the 23,680 synthesized cells, within the 1% to 3% that the requirements
-allow. The number follows from two needs. The count of clusters is set by
-reach (section 10.2), so that a change's new wires stay short. The
-content of a cluster is set by the size of the late fixes that the
-design reviews found (``doc/design_review.rst``, tables 1 to 3): a
-qualifying gate, an inverted condition, a held bit or a stall flag, each
-a few gates and at most two flip-flops in one unit. One cluster serves
-such a fix, and every unit has two or more clusters within reach. More
-spares would add placement density in the detector channel, which is the
-congested part of the layout, for changes that a metal-only fix could
-not carry anyway.
+There are 26 clusters and 490 spare cells in all: 364 gates, 52 diodes,
+26 tie cells, 42 ``clk`` flip-flops in 21 clusters and 6 ``reg_clk``
+flip-flops in 3 clusters. That is 2.1% of the 23,680 synthesized cells.
+The project keeps spares between 1% and 3% of the cell count, the range
+usual for a block of this size, and the figure within it follows from
+two needs. The count of clusters is set by reach (section 10.2), so that
+a change's new wires stay short. The content of a cluster is set by the
+size of the late fixes that the design reviews found
+(``doc/design_review.rst``, tables 1 to 3): a qualifying gate, an
+inverted condition, a held bit or a stall flag, each a few gates and at
+most two flip-flops in one unit. A held bit on a spare flip-flop, which
+has no enable, takes a MUX2, so each cluster has two. More spares would
+add placement density in the detector channel, the congested part of
+the layout, for changes that a metal-only fix could not carry anyway.
 
 The gates are drive-2 cells beside the drive-4 inverter and buffer, so
-that a spare can drive a few hundred micrometres of new wire at ss. The
-flip-flops are the drive-1 variant, the one to which power recovery
-downsized the drive-2 flip-flops of the first build, where nothing else
-holds them. XOR2 and MUX2 are included because the datapath's fixes are as
-likely to be in a compare or a select as in a control term.
+that a spare can drive a few hundred micrometres of new wire. The
+flip-flops are the drive-1 variant. Power recovery downsized drive-2
+flip-flops to drive 1 in the first build, as nothing else holds them.
+The diodes protect a new long wire against antenna faults, since a
+metal-only change cannot add a cell.
 
 10.2 Placement
 --------------
 
 Clusters are spread over the standard-cell area of the L, with more of
 them where the logic is dense. The following table gives the centre of
-each cluster in micrometres from the die's south-west corner, and the
-unit it mainly serves.
+each cluster in micrometres from the die's south-west corner, the clock
+domains of its spare flip-flops, and the units it mainly serves.
 
 =========  ==================  ============  ============  ===================================
 Clusters   x (um)              y (um)        Spare flops   Area
@@ -676,28 +677,40 @@ c24-c26    1,050, 1,550,       2,000         clk           Resampler, previous-t
            2,050
 =========  ==================  ============  ============  ===================================
 
-Each unit is within reach of a metal-only change: every register of the
-design lies within 450 um (Manhattan) of a cluster centre, which keeps a
-new wire to a spare under about 0.1 ns at ss on met2 and met3. Cells in
-the channels between two memories are farther, up to about 800 um, and
-a change there takes its spares from the cluster at the channel's mouth.
+Clusters c01, c13, c14, c16 and c23 lie more than 2.5 mm (Manhattan)
+from the ``clk`` pin and hold no ``clk`` flip-flops, since section 8
+keeps every clk-domain cluster within that distance. No design register
+lies west of x = 450 um. The ``reg_clk`` flip-flops stand in the three
+clusters beside the register bridge, whose ``reg_clk`` registers lie
+within about 260 um of them.
 
-Clusters keep out of the congested channels. No cluster stands within
-30 um of a memory, so none lies in a 120 um channel between two
-memories, and none lies within 150 um of the notch's inner corner, where
-the channels between ``u_row5``, ``u_prev_odd`` and the notch meet. The
-global route of run R7 left its last overflow in the detector channel
-between x = 1,500 and 2,300 um, at its north edge (y = 670 to 860 um)
-and at the mouth of the channel between ``u_row4`` and ``u_row5``. The
-four clusters of that stretch stand at y = 600 um, below the overflow.
+Each unit is within reach of a metal-only change. Every register of the
+design lies within 450 um (Manhattan) of a cluster centre, so a change's
+new wires stay within a few hundred micrometres. Cells in the channels
+between two memories are farther, up to about 800 um, and a change
+there takes its spares from the cluster at the channel's mouth. The
+check of section 10.6 measures the nearest cluster of each register.
+
+Clusters keep out of the congested channels. No cluster centre lies
+within 30 um of a memory, in the channel between two facing memories
+less than 200 um apart (with a 20 um margin for the cluster's width), or
+within 150 um of the notch's inner corner, where the channels between
+``u_row5``, ``u_prev_odd`` and the notch meet. The global route of run
+R7 left its last overflow in the detector channel between x = 1,500 and
+2,300 um, at its north edge (y = 670 to 860 um) and at the mouth of the
+channel between ``u_row4`` and ``u_row5``. The four clusters of that
+stretch stand at y = 600 um, below the overflow. The insertion script
+stops on a centre that breaks these rules, and the check fails a spare
+more than 60 um from its cluster's centre.
 
 10.3 Ties and protection
 ------------------------
 
-Each input of a spare is tied through the tie cell of its own cluster:
-gate inputs and flip-flop data to its low output, flip-flop resets to its
+Each input of a spare is tied through the tie cell of its own cluster.
+Gate inputs, diode pins and the data, scan data and scan enable inputs
+of the flip-flops go to its low output, and the flip-flop resets to its
 high output, so a change breaks one short tie wire to free an input.
-Outputs are left unconnected. The spare gates, the tie cells and the tie
+Outputs are left unconnected. The spare gates, diodes, tie cells and tie
 nets are marked do-not-touch, so that repair, resizing and buffer
 removal leave them as placed. A conb_1 keeps one free site on each side,
 as every tie cell of the layout does.
@@ -707,50 +720,72 @@ as every tie cell of the layout does.
 
 The spare flip-flops are connected to their clock pin's net when they
 are inserted, so clock tree synthesis takes them as sinks of their
-domain's tree, and a change wires only their data and reset pins. Their
-clock load counts in the insertion delay and skew of section 8. They are
-not marked do-not-touch, because the tree builder stops at a
-do-not-touch sink. Their data input is tied low and their reset tied
-inactive.
+domain's tree, and a change wires only their data, scan and reset pins.
+The trunk of ``clk`` forms its tap groups from the design's own sinks
+and then adds each spare flip-flop to the nearest group, so that the
+spares do not move the groups. Their clock load counts in the insertion
+delay and skew of section 8, whose figures are measured with them. They
+are not marked do-not-touch, because the tree builder stops at a
+do-not-touch sink. Their data and scan inputs are tied low and their
+reset tied inactive.
 
-The spare flip-flops are plain ``dfrtp`` cells and stand outside the
-eight scan chains, which keep the lengths of section 5.3. A change that
-uses a spare flip-flop adds a register that scan neither loads nor
-observes. In ``shift`` it captures functional data on each clock edge
-and drives only the logic the change gives it, so the chains still shift
-correctly, but the faults around it are not covered by the scan
-patterns. A change that needs the register under scan control must use a
-scan flip-flop of the netlist instead, which is not metal-only.
+The spare flip-flops are scan flip-flops that stand outside the eight
+chains, which keep the lengths of section 5.3 until a change uses one.
+A change that uses a spare flip-flop also stitches it into the nearest
+chain of its domain in metal. The scan net between two neighbouring
+chain members is cut and routed through the spare's scan data input and
+output, and its scan enable input moves from the tie to the nearest
+``scan_en`` buffer's net. That chain grows by one, and the scan shift
+simulation, which takes the chain lengths from the netlist, checks it.
+Full scan is thereby kept.
 
 10.5 Metal-only changes
 -----------------------
 
 A metal-only change may alter the contacts from local interconnect to
-met1 (mcon), met1 to met4 and the vias between them. Every layer below
-mcon, local interconnect included, and met5 with via4, which carry the
-power grid, stay as they are. Sign-off's frozen table then keeps
-``base_layers`` against the routed database before the change, which
-holds every cell, filler included, in its place and with its master,
-and names the changed layers.
+met1 (mcon), met1 to met4 and the vias between them (via, via2 and
+via3). Every layer below mcon, local interconnect included, and met5
+with via4, which carry the power grid, stay as they are. The change has
+its own sign-off configuration, whose frozen table keeps
+``base_layers`` against the routed database before the change and names
+those eight layers. That holds every cell, filler included, in its
+place, with its master and its instance name.
 
-The change's netlist is made as the sign-off documentation describes
-for functional patches. The changed RTL is synthesized, and the fan-in
-cones of the changed registers are copied into the routed database
-(register names match, gate and net names do not), each new gate mapped
-onto a spare of the same function in the nearest cluster. The gates that
-become dead are disconnected and left in place as new spares. The nets
-that the change touches lose their wires and are routed again,
-incrementally, on the allowed layers. The resynthesized netlist is then
-the netlist against which the routed one is proved equivalent.
+A change is made on revision A. Its RTL is committed, and a script on
+revision A's routed database writes the changed database as a flow
+variant of its own. Revision B is then made again by its ECO script on
+the changed revision A, and both are signed off against the changed RTL.
+Revision B's frozen table starts from the changed revision A.
+
+The change's netlist keeps every gate of the routed netlist. The changed
+RTL is synthesized, and the logic that differs is found at the cut nets
+where the old and new cones meet. Only that difference is synthesized
+again, with every cell outside the spare mix excluded, and its gates
+are mapped onto free spares, each in the nearest cluster that still has
+one of that function. A spare flip-flop keeps its instance name, and the
+equivalence checks pair it with the RTL register by function. Gates
+that become dead are left in place, their inputs tied by metal to the
+tie net of the nearest cluster.
+
+After the change's nets are routed again, incrementally, on the allowed
+layers, antenna faults are mended with the cluster's spare diodes or by
+moving the wire to a higher layer, since no cell can be added.
+Parasitics are extracted, both modes are timed at ss, tt and ff, the
+clock figures of section 8 are measured, and DRC, LVS, antennas and
+equivalence are checked, as for the first sign-off. The spares that the
+change used go into the list of used spares in ``flow/spare_plan.tcl``,
+and the gates it freed into the list of retired gates.
 
 10.6 Checks
 -----------
 
 ``make flow-spares`` lists the spares of a routed database with their
-cell, cluster, place, ties and clock, and fails if a spare is removed or
+cell, cluster, place, ties and clock. It fails if a spare is removed or
 resized, has lost a tie, lies more than 60 um from its cluster's centre,
-has lost its do-not-touch mark, drives a load, or is a flip-flop that
-is not on its clock's tree. It also gives the reach of every unit's
-registers to the nearest cluster, and fails beyond 450 um, and the
-utilization over the L with and without the spares. It runs on both
-revisions.
+has lost its do-not-touch mark, or drives a load, and if a spare
+flip-flop is not on its clock's tree or is a ``clk`` flip-flop more than
+2.5 mm from the ``clk`` pin. Used spares are listed and left out, and
+each retired gate must have every input on a tie cell. It also gives the
+distance of every unit's registers to the nearest cluster, and fails
+beyond 450 um, and the utilization over the L with and without the
+spares. It runs on both revisions.

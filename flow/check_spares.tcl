@@ -12,6 +12,13 @@ set block [ord::get_db_block]
 # register of the design within reach of a cluster
 set cluster_radius 60
 set register_reach 450
+set clock_reach    2500
+
+# Place of the clk pin, to which clk spare flops keep section 8's reach
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set clock_box [$clock_pin getBBox]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
 
 set failures 0
 proc fail {text} {
@@ -82,6 +89,10 @@ foreach {cluster cx cy flops} $::spare_clusters {
     foreach member [list [list $tie_name $::spare_tie tie] {*}[spare_members $cluster $flops]] {
         lassign $member name master clock
         incr total
+        if {$name in $::spare_used} {
+            puts [format "%-30s %-26s %-7s used by a metal-only change" $name $master $cluster]
+            continue
+        }
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             fail "$name: removed"
@@ -132,6 +143,10 @@ foreach {cluster cx cy flops} $::spare_clusters {
         } else {
             lassign [clock_path $inst] port cells
             set clock_text "$port through $cells cells"
+            set reach [expr {abs($x - $clock_x) + abs($y - $clock_y)}]
+            if {$clock eq "clk" && $reach > $clock_reach} {
+                fail [format "%s: %.0f um from the clk pin, over %d" $name $reach $clock_reach]
+            }
             if {$port ne $clock} {
                 fail "$name: clock pin reaches '$port', not $clock"
             } elseif {$cells == 0} {
@@ -140,6 +155,28 @@ foreach {cluster cx cy flops} $::spare_clusters {
         }
         puts [format "%-30s %-26s %-7s %9.1f %9.1f  %-5s %s" $name $cell $cluster $x $y $ties $clock_text]
     }
+}
+
+# ------------------------------------------------------------
+# Gates that a change freed: every input on a tie cell
+# ------------------------------------------------------------
+
+foreach name $::spare_retired {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "$name: retired, and removed"
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [driver_of [$iterm getNet]] source source_pin
+            set driver [$block findInst $source]
+            if {$driver eq "NULL" || [[$driver getMaster] getName] ne $::spare_tie} {
+                fail "$name/[[$iterm getMTerm] getName]: retired, and not on a tie cell"
+            }
+        }
+    }
+    puts [format "%-30s %-26s retired, inputs tied" $name [[$inst getMaster] getName]]
 }
 
 # ------------------------------------------------------------

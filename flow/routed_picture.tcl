@@ -21,4 +21,9 @@ foreach {control visible} {
     lappend options -display_option [list $control $visible]
 }
 
-save_image -width 1200 {*}$options $::env(FLOW_IMAGE)
+# The die alone, so that flow/mark_spares.py can place its marks
+set die [[ord::get_db_block] getDieArea]
+set scale [[ord::get_db_block] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $scale}}]
+
+save_image -area $area -width 1200 {*}$options $::env(FLOW_IMAGE)

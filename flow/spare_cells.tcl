@@ -57,6 +57,22 @@ proc place_fault {name x y} {
             return "within $macro_clearance um of a macro"
         }
     }
+    # Channels between two facing macros, with the cluster's half-width
+    set margin [dbu 20]
+    foreach a $macros {
+        foreach b $macros {
+            if {[$a xMax] <= [$b xMin] && [$b xMin] - [$a xMax] < [dbu 200]
+                && $py > max([$a yMin], [$b yMin]) - $margin && $py < min([$a yMax], [$b yMax]) + $margin
+                && $px > [$a xMax] - $margin && $px < [$b xMin] + $margin} {
+                return "in the channel between two macros"
+            }
+            if {[$a yMax] <= [$b yMin] && [$b yMin] - [$a yMax] < [dbu 200]
+                && $px > max([$a xMin], [$b xMin]) - $margin && $px < min([$a xMax], [$b xMax]) + $margin
+                && $py > [$a yMax] - $margin && $py < [$b yMin] + $margin} {
+                return "in the channel between two macros"
+            }
+        }
+    }
     return ""
 }
 
@@ -105,7 +121,9 @@ foreach {cluster x y flops} $::spare_clusters {
                 }
             }
         } else {
-            connect $inst D $low
+            foreach pin {D SCD SCE} {
+                connect $inst $pin $low
+            }
             connect $inst RESET_B $high
             connect $inst CLK [dict get $clock_nets $clock]
         }
@@ -146,7 +164,7 @@ foreach {cluster x y flops} $::spare_clusters {
 }
 global_connect
 
-puts "spares: $inserted cells and [expr {[llength $::spare_clusters] / 4}] ties in [expr {[llength $::spare_clusters] / 4}] clusters"
+puts "spares: $inserted spares and [expr {[llength $::spare_clusters] / 4}] tie cells in [expr {[llength $::spare_clusters] / 4}] clusters"
 dict for {master count} $counts {
     puts [format "spares: %-28s %4d" $master $count]
 }

@@ -16,11 +16,14 @@ set ::spare_gates {
     a21oi_2 1
     o21ai_2 1
     xor2_2  1
-    mux2_2  1
+    mux2_2  2
+    diode_2 2
 }
 
-# Flip-flop with asynchronous reset, and the tie cell of each cluster
-set ::spare_flop sky130_fd_sc_hd__dfrtp_1
+# Scan flip-flop with asynchronous reset, and the tie cell of each
+# cluster. A change that uses a spare flop stitches it into the nearest
+# chain in metal.
+set ::spare_flop sky130_fd_sc_hd__sdfrtp_1
 set ::spare_tie  sky130_fd_sc_hd__conb_1
 
 # Clusters: name, centre in um, and spare flops of each clock. Those
@@ -57,6 +60,12 @@ set ::spare_clusters {
     c25 1550 2000 {clk 2}
     c26 2050 2000 {clk 2}
 }
+
+# Spares that a metal-only change has used, which the check leaves out,
+# and gates that it has freed, whose inputs it ties to the nearest
+# cluster's tie cell; empty until the first change
+set ::spare_used    {}
+set ::spare_retired {}
 
 # Spares of one cluster: instance name, master and clock ("" for gates)
 proc spare_members {cluster flops} {

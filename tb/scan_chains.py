@@ -87,7 +87,8 @@ def main():
     falling = Counter()
     try:
         for name, (cell, pins) in instances.items():
-            if SCAN_FLOP.search(cell):
+            # Spare flip-flops stand outside the chains until a change uses one
+            if SCAN_FLOP.search(cell) and not name.startswith("spare_"):
                 root, inversions = clock_root(pins["CLK"], ports, drivers, instances)
                 flops[root] += 1
                 falling[root] += inversions % 2
