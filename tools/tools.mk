@@ -94,3 +94,4 @@ endif
 # ------------------------------------------------------------
 
 -include tools/views.mk
+-include tools/models.mk
