@@ -113,3 +113,51 @@ No.  Failing case                                            Severity  Fix      
 23   The section lists no views for revision B               Low       A step writes revision B's views as for      ``make views``, ``make views-check``
                                                                        revision A
 ===  ======================================================  ========  ===========================================  ======================================
+
+4 Review of the spare cells
+===========================
+
+The spare-cell section of the specification (section 10) was reviewed
+against the requirements, the rest of the specification and the
+insertion and check scripts, before the spares were signed off. Nine
+faults were shown, two of them high. The section and the scripts were
+fixed for each, and the following table gives the check or run that
+covers it. Four fixes describe how a metal-only change is made; no such
+change has been made, so they are covered by the procedure alone.
+
+===  ======================================================  ========  ===========================================  ======================================
+No.  Failing case                                            Severity  Fix                                          Covered by
+===  ======================================================  ========  ===========================================  ======================================
+24   Two ``clk`` spare flip-flops in every cluster put       High      Clusters beyond 2.5 mm hold no ``clk``       ``make flow-spares``; ``make flow-
+     sinks up to 3.28 mm from the clock pin, beyond section            flip-flops; counts and cells corrected; the  clock`` at three corners
+     8's 2.5 mm, and the counts and cell named did not                 check fails a ``clk`` spare beyond 2.5 mm
+     match the plan
+25   Resynthesizing the changed RTL and copying whole cones  High      Only the difference at cut nets is           procedure only; no change has been
+     gives cells and gate counts that no spare mix holds,              synthesized, restricted to the spare mix,    made
+     and a renamed spare flop reads as a removed and an                and mapped to the nearest free spares;
+     added cell                                                        spare flops keep their names
+26   Nothing is checked after the change's reroute, and a    Medium    Two spare diodes a cluster; the steps after  procedure only; ``make flow-spares``
+     new long wire's antenna fault cannot be mended by                 the reroute (extraction, timing, clock       holds the diodes and their ties
+     adding a diode under ``base_layers``                              figures, DRC, LVS, antennas, equivalence)
+                                                                       and the eight changeable layers are listed
+27   After a real change the check fails on every used       Medium    Lists of used and retired spares in the      ``make flow-spares`` (both lists empty
+     spare forever, and freed gates are left with floating             plan; the check leaves used spares out and   so far)
+     inputs                                                            fails a retired gate with an input off a
+                                                                       tie cell
+28   A plain spare flop used by a change is a register that  Medium    Spare flops are scan flops off the chains;   scan shift of all eight chains with
+     scan neither loads nor observes, which breaks full                a change stitches a used one into the        the spares present; the stitch is
+     scan                                                              nearest chain in metal                       procedure only
+29   The section does not say which database a change goes   Medium    A change is made on revision A; revision     procedure only
+     on, so revision B would miss it or break its frozen               B's ECO reruns on the changed revision A,
+     logic                                                             and both sign off against the changed RTL
+30   "Two or more clusters within reach of every unit" is    Medium    Claim dropped; the check measures each       ``make flow-spares`` (reach table)
+     not measured and is false for some registers                      register's nearest cluster and fails beyond
+                                                                       450 um
+31   A 30 um clearance from memories lets a cluster centre   Low       Centres in the channel between two facing    insertion stage, seen to stop on a
+     stand in the middle of a 120 um channel                           memories less than 200 um apart are          centre at (1,193, 300) um
+                                                                       refused, with a 20 um margin
+32   The 1% to 3% is cited to the requirements, one MUX2     Low       Range given as the project's; two MUX2 a     ``make flow-clock``; specification,
+     cannot hold two bits, the delay of a 450 um wire                  cluster; no delay figure claimed; section 8  section 8
+     leaves out the driver, and section 8's figures predate            measured again with the spares
+     the spares
+===  ======================================================  ========  ===========================================  ======================================
