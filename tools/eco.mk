@@ -61,11 +61,12 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ECO_FLOW_MAKE) do-gds
 
-$(ECO_REPORTS)/6_final.png: $(ECO_RESULTS)/6_final.def
+$(ECO_REPORTS)/6_final.png: $(ECO_RESULTS)/6_final.def $(CURDIR)/flow/routed_picture.tcl $(CURDIR)/flow/mark_spares.py
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen \
 	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ \
 	$(OPENROAD) -no_init -exit $(CURDIR)/flow/routed_picture.tcl
+	$(PYTHON) $(CURDIR)/flow/mark_spares.py $< $@ $@
 
 # ------------------------------------------------------------
 # Pins and macros against revision A

@@ -121,11 +121,12 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(FLOW_MAKE) do-gds
 
-$(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.def
+$(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.def $(CURDIR)/flow/routed_picture.tcl $(CURDIR)/flow/mark_spares.py
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen \
 	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ \
 	$(OPENROAD) -no_init -exit $(CURDIR)/flow/routed_picture.tcl
+	$(PYTHON) $(CURDIR)/flow/mark_spares.py $< $@ $@
 
 # ------------------------------------------------------------
 # Parasitics of a routed layout, as sign-off extracts them
