@@ -10,8 +10,9 @@ Spiral-Scan Defect Detector: Integration Notes
 ==========
 
 The partition ``defect_detector`` is handed to the top level as a set of
-views for each of two revisions. Revision A is the routed layout signed
-off in run R7. Revision B is the top level's I/O ECO on revision A's
+views for each of two revisions, release 1.1. Revision A is the routed
+layout signed off in run R10, with the spare cells of section 9.
+Revision B is the top level's I/O ECO on revision A's
 routed database, which moves the 66 event pins to the lower third of the
 west edge and tightens the port budgets of the sample stream and the
 event bus (``doc/spec.rst``, section 9). Both revisions are delivered
@@ -57,9 +58,13 @@ The views are built as follows.
   notch of 1,250.28 by 1,071.68 um at the north-east corner is free. The
   abstract writer obstructs the whole bounding box, so each obstruction
   is cut back to the outline after it is written.
-* The SPEF is extracted from the routed database with the kit's calibre
-  rules, maximum at ss, nominal at tt and minimum at ff, one corner a
-  session, as ``make flow-clock`` extracts it.
+* The SPEF is extracted as sign-off extracts it (``flow/extract_rc.tcl``,
+  run X1): OpenROAD reads the routed DEF, each cut layer takes the
+  resistance of the kit's nominal technology LEF, and the kit's calibre
+  rules give maximum RC at ss, nominal at tt and minimum at ff, one
+  corner a session. At ss and ff the files were byte for byte those of
+  sign-off's runs but for the date line (X1, release 1.0's layouts). The
+  clock figures and revision B's own timing read the same files.
 * Each Liberty model is written in a session of its own that loads only
   its corner, from the functional hand-off SDC without its
   ``set_driving_cell`` line. With several corners loaded, a model takes
@@ -68,8 +73,8 @@ The views are built as follows.
   bounds between ``clk`` and ``reg_clk``, which concern internal paths
   only.
 * The netlist is written from the routed database without the fill and
-  tap cells, which have no timing view. The antenna diodes stay (81 in
-  revision A, 64 in revision B).
+  tap cells, which have no timing view. The antenna diodes stay (143 in
+  revision A and 124 in revision B, 52 of them spares in each).
 
 2.2 Hand-off SDC
 ----------------
@@ -100,7 +105,7 @@ corner, since the mean arrival of ``clk`` runs from 1.144 ns at ff to
 register nearest the mean at that corner. On the layout of run R6, every
 port path's setup and hold slack at ss and ff, in both modes, was within
 4 ps of the slack given by the project's SDC with that per-corner
-choice. That comparison was not repeated on R7's layout.
+choice. That comparison was not repeated on later layouts.
 
 The hand-off SDC needs the view netlist, since its reference pins lie
 inside it. A top that times the partition by its Liberty model reads no
@@ -129,37 +134,72 @@ input delay and are bounded by ``set_max_delay`` instead.
 ``VIEW_CHECK_SDC=FILE`` reads another SDC in place of the hand-off SDC.
 
 The following table gives the check of both revisions at commit
-26a04e4, with the worst path of each session.
+0d59ae7, the layouts of R10 and B4, with the worst path of each session.
 
 ========  =====  ==============  ==========  =========
 Revision  Mode   Corner          Setup (ns)  Hold (ns)
 ========  =====  ==============  ==========  =========
-A         func   ss_100C_1v60    +0.125      +0.460
-A         func   ff_n40C_1v95    +4.202      +0.091
-A         shift  ss_100C_1v60    +12.770     +0.460
-A         shift  ff_n40C_1v95    +17.398     +0.091
-B         func   ss_100C_1v60    +0.126      +0.461
-B         func   ff_n40C_1v95    +3.288      +0.105
-B         shift  ss_100C_1v60    +12.634     +0.461
-B         shift  ff_n40C_1v95    +17.347     +0.105
+A         func   ss_100C_1v60    +0.780      +0.458
+A         func   ff_n40C_1v95    +4.104      +0.122
+A         shift  ss_100C_1v60    +13.787     +0.479
+A         shift  ff_n40C_1v95    +17.746     +0.122
+B         func   ss_100C_1v60    +0.754      +0.458
+B         func   ff_n40C_1v95    +3.358      +0.121
+B         shift  ss_100C_1v60    +13.314     +0.477
+B         shift  ff_n40C_1v95    +17.572     +0.121
 ========  =====  ==============  ==========  =========
 
-The views' parasitics are more pessimistic than sign-off's, which gave
-+0.316 ns of setup (func, ss) and +0.113 ns of hold (ff) to revision A
-in R7, and +0.315 ns and +0.112 ns to revision B in B2. The following
-table gives the worst port paths of ``func`` in the same sessions.
+Sign-off gave revision A +0.780 ns of setup (``func``, ss) and +0.122 ns
+of hold (ff) in R10, and revision B +0.753 ns and +0.120 ns in B4
+(+0.7528 and +0.1205 ns to four places), so the views match it within
+1.2 ps. Before the
+extraction was corrected they gave 191 ps less setup than sign-off on
+release 1.0's layout (run X1). The following table gives the worst port
+paths of ``func`` in the same sessions.
 
 ==================  ==================  ==================  ==================  ==================
 Ports               A, setup at ss      A, hold at ff       B, setup at ss      B, hold at ff
 ==================  ==================  ==================  ==================  ==================
-``evt_ready``       +1.180              +0.312              +0.218              +0.263
-``evt_data``        +2.863              +0.451              +2.278              +0.373
-``evt_valid``       +2.135              +1.025              +2.083              +0.654
-``smp_data``        +4.635              +0.091              +3.435              +0.108
+``evt_ready``       +1.747              +0.241              +0.754              +0.207
+``evt_data``        +2.714              +0.512              +2.113              +0.419
+``evt_valid``       +2.210              +0.972              +2.009              +0.673
+``smp_data``        +4.349              +0.153              +3.149              +0.153
 ==================  ==================  ==================  ==================  ==================
 
 Each revision is checked at its own budgets, so revision B's event and
 sample paths have 1.1 and 1.2 ns less room than revision A's.
+
+2.4 Timing models
+-----------------
+
+``make views-models`` compares each port arc of the Liberty models at
+ss and ff with the timer on the view netlist, SPEF and model SDC, in a
+plain OpenSTA session for each revision and corner
+(``flow/check_models.tcl``). Each of the 690 arcs of a model (setup,
+hold, and early and late clock-to-output) must be found by the timer,
+and every arc the timer finds must be in the model, within 10 ps. The
+model carries the SDC's derates in its setup and hold tables and none
+in its clock-to-output tables, and the check times each arc the same
+way. The following table gives the result on the layouts of R10 and B4.
+
+========  ==============  =====  ================  =======
+Revision  Corner          Arcs   Worst difference  Verdict
+========  ==============  =====  ================  =======
+A         ss_100C_1v60    690    +11.6 ps          fail
+A         ff_n40C_1v95    690    +2.3 ps           pass
+B         ss_100C_1v60    690    +11.2 ps          fail
+B         ff_n40C_1v95    690    +2.3 ps           pass
+========  ==============  =====  ================  =======
+
+At ss, 11 late clock-to-output arcs of revision A (``evt_valid``,
+``evt_data`` and ``scan_out`` pins) and 4 of revision B (``scan_out``
+pins) lie 10.2 to 11.6 ps above the timer, so the model is pessimistic
+there by that much. The early clock-to-output arcs lie within 2.3 ps,
+and every setup and hold arc within 1.5 ps. The
+layout tool's own timer and OpenSTA give the same data arrival at these
+outputs within 1.1 ps, so the excess comes from the model writer's late
+tables. Its cause was not found. The check was seen to fail on a model
+with one setup value moved by 20 ps.
 
 3 Pins
 ======
@@ -245,15 +285,15 @@ Above it, 39 VPWR and 40 VGND straps run from 10.12 to 2,340.72 um.
 
 Static drop must stay within 3% per rail. Sign-off measured the
 partition's own drop with ideal supplies on its met5 pins, at the power
-of the bench's workload at tt, 157.7 mW with each memory counted at
+of the bench's workload at tt, 158.6 mW with each memory counted at
 6 mW. The top level's grid may therefore drop the rest of the 3% up to
 those pins, as the following table gives. Revision B keeps the grid.
 
 =====  ==================  ==================  ============  ==========================
-Rail   Revision A (R7)     Revision B (B2)     Limit         Left for the top level
+Rail   Revision A (R10)    Revision B (B4)     Limit         Left for the top level
 =====  ==================  ==================  ============  ==========================
-VPWR   0.117%, 2.11 mV     0.117%, 2.11 mV     3%, 54 mV     2.88%, 51.9 mV
-VGND   0.054%, 0.97 mV     0.054%, 0.97 mV     3%, 54 mV     2.94%, 53.0 mV
+VPWR   0.115%, 2.07 mV     0.115%, 2.07 mV     3%, 54 mV     2.89%, 51.9 mV
+VGND   0.054%, 0.97 mV     0.054%, 0.97 mV     3%, 54 mV     2.95%, 53.0 mV
 =====  ==================  ==================  ============  ==========================
 
 5 Clocks
@@ -265,28 +305,36 @@ edge. Each tree is built in the partition and rooted at its pin. The
 following table gives the late arrival at the register and memory clock
 pins, insertion being the latest of them, and the window of the port
 registers. The figures were measured by ``make flow-clock`` (revision A,
-run R7) and ``make eco-clock`` (revision B), one corner a session on
-extracted parasitics. Where revision B differs, its figure is given
-after the slash.
+layout of R10) and ``make eco-clock`` (revision B, layout of B4), one
+corner a session, on parasitics extracted as sign-off extracts them.
+Where revision B differs, its figure is given after the slash.
 
 =========  ==============  ===========  ===========  =====  =================  ============
 Clock      Corner          Insertion    Skew         Sinks  Port registers,    Mean
                            (ns)         (ns)                late (ns)          (ns)
 =========  ==============  ===========  ===========  =====  =================  ============
-clk        ss_100C_1v60    3.341/3.342  0.416/0.417  6,418  3.027 to 3.313     3.184/3.187
-clk        tt_025C_1v80    1.893        0.268        6,418  1.680 to 1.865     1.773/1.774
-clk        ff_n40C_1v95    1.267        0.187        6,418  1.117 to 1.250     1.177/1.178
-reg_clk    ss_100C_1v60    2.913        0.008        123    2.905 to 2.913     2.910
-reg_clk    tt_025C_1v80    1.651        0.006        123    1.645 to 1.651     1.648
-reg_clk    ff_n40C_1v95    1.105        0.004        123    1.101 to 1.105     1.103
+clk        ss_100C_1v60    3.399/3.400  0.507        6,460  2.947 to 3.347     3.305/3.306
+clk        tt_025C_1v80    1.946        0.333/0.334  6,460  1.635 to 1.911     1.866
+clk        ff_n40C_1v95    1.302        0.220        6,460  1.101 to 1.281     1.241/1.242
+reg_clk    ss_100C_1v60    3.113        0.017        129    3.096 to 3.112     3.106/3.105
+reg_clk    tt_025C_1v80    1.760        0.012        129    1.749 to 1.760     1.756
+reg_clk    ff_n40C_1v95    1.179        0.009        129    1.170 to 1.178     1.176
 =========  ==============  ===========  ===========  =====  =================  ============
 
-``clk`` has 86 port registers and ``reg_clk`` 75. The 20 memory clock
-pins arrive between 2.925 and 3.268 ns at ss (3.275 in revision B),
-1.624 and 1.848 ns at tt, and 1.095 and 1.230 ns at ff. ``reg_clk`` is
-delayed at its root towards the mean arrival of ``clk``. Revision B keeps
-every clock buffer and clock gate, and the router's new wires near 20
-clock nets move its figures by 1 to 7 ps.
+The sinks include 42 spare flip-flops on ``clk`` and 6 on ``reg_clk``.
+``clk`` has 77 port registers and ``reg_clk`` 75. The 20 memory clock
+pins arrive between 2.898 and 3.315 ns at ss, 1.612 and 1.891 ns at tt
+(1.887 in revision B), and 1.085 and 1.268 ns at ff (1.267). ``reg_clk``
+is delayed at its root towards the mean arrival of ``clk``. Revision B
+keeps every clock buffer and clock gate, and its figures differ by 1 ps
+at most.
+
+The figures of release 1.0 were measured on the layout tool's own
+extraction, which gave the clock up to 40 ps less insertion and 38 ps
+less skew at ss than sign-off's extraction of the same layout (run X1).
+On sign-off's extraction, release 1.0's revision A had 3.381 ns of
+insertion and 0.454 ns of skew for ``clk`` at ss, 1.929 and 0.294 ns at
+tt, and 1.291 and 0.189 ns at ff.
 
 6 Port budgets
 ==============
@@ -321,21 +369,22 @@ each midway between early and late, as the hand-off SDCs state them.
 Clock     Arrival                                ss      tt      ff
                                                  (ns)    (ns)    (ns)
 ========  =====================================  ======  ======  ======
-clk       reference register, A and B            3.068   1.718   1.140
-clk       mean of the registers, A               3.065   1.714   1.144
-clk       mean of the 86 port registers, A       3.032   1.688   1.121
-reg_clk   reference register, A and B            2.771   1.569   1.050
-reg_clk   mean of the registers, A               2.771   1.569   1.051
-reg_clk   mean of the 75 port registers, A       2.770   1.569   1.051
+clk       reference register, A and B            3.100   1.761   1.169
+clk       mean of the registers, A               3.101   1.757   1.174
+clk       mean of the 77 port registers, A       3.148   1.777   1.182
+reg_clk   reference register, A and B            2.957   1.672   1.120
+reg_clk   mean of the registers, A               2.957   1.672   1.119
+reg_clk   mean of the 75 port registers, A       2.957   1.672   1.120
 ========  =====================================  ======  ======  ======
 
-The reference registers are ``u_row_window.window[23]`` (revision A) and
-``u_row_window.window[47]`` (revision B) for ``clk``, and
-``u_reg_bridge.hold_wdata[1]`` for ``reg_clk`` in both, in both modes.
-Revision B's means differ from revision A's by 3 ps at most. The
+The reference registers are ``u_row_window.window[338]`` (revision A)
+and ``u_row_window.window[378]`` (revision B) for ``clk``, and
+``u_reg_bridge.req_pin`` for ``reg_clk`` in both, in both modes.
+Revision B's arrivals equal revision A's to the last digit given. The
 specification counts the budgets from the mean at the port registers.
-Sign-off's mean over all registers lies 33 ps later at ss, 26 ps at tt
-and 23 ps at ff for ``clk``, and within 1 ps for ``reg_clk``.
+Sign-off's mean over all registers, which the SDC uses, lies 47 ps
+earlier at ss, 20 ps at tt and 8 ps at ff for ``clk``, and within 1 ps
+for ``reg_clk``.
 
 7 Resets and test
 =================
@@ -364,7 +413,8 @@ from the pin, and the bound is 20 ns.
 
 Full scan uses eight chains. Chains 0 to 6 hold the clk domain's flops,
 914 each, and chain 7 the 123 flops of the reg_clk domain, so that no
-chain crosses a clock domain. ``scan_en`` selects shift, and
+chain crosses a clock domain. The 48 spare scan flip-flops stand outside
+the chains until a metal-only change stitches one in (section 9). ``scan_en`` selects shift, and
 ``scan_mode`` bypasses the reset synchronizers and opens the clock
 gates. Both are static, set before the clocks start and held for the
 whole mode, at 0 in ``func`` and 1 in ``shift``. The hand-off SDC of
@@ -384,24 +434,22 @@ check counts them again. New cells take names that start with ``eco_``.
 The following table gives the limits and both counts.
 
 =============================  ==============  ==============  ==============
-Cells                          Limit           ECO script      Sign-off (B2)
+Cells                          Limit           ECO script      Sign-off (B4)
 =============================  ==============  ==============  ==============
-Added and resized, together    1,000           71              71
+Added and resized, together    1,000           72              72
 Moved                          2,000           66              66
-Removed                        not limited     234             217
-Rerouted nets                  not limited     586             861
+Removed                        not limited     231             212
+Rerouted nets                  not limited     615             890
 =============================  ==============  ==============  ==============
 
-The added cells are 71 buffers that repair placed on the new long wires.
-The removed cells are 197 buffers and inverters that served the long
-wires to the south edge (two of them an inverter pair left by synthesis
-and remapping), 20 buffers and load cells that antenna repair had placed
-on those wires, and 17 antenna diodes. Sign-off leaves the diodes out of
-its count. The moved cells are the 66 port cells, now beside their pins.
-No flip-flop, latch, clock gate, clock buffer or memory was added,
-removed, resized or moved. The two net counts differ in what counts as a
-rerouted net, since the script compares the database's wire encoding
-and sign-off the routed shapes.
+The added cells are 72 buffers that repair placed on the new long wires.
+The removed cells are 212 buffers, inverters and load cells that served
+the long wires to the south edge, and 19 antenna diodes on those wires,
+which sign-off leaves out of its count. The moved cells are the 66 port
+cells, now beside their pins. No flip-flop, latch, clock gate, clock
+buffer, memory or spare cell was added, removed, resized or moved. The
+two net counts differ in what counts as a rerouted net, since the script
+compares the database's wire encoding and sign-off the routed shapes.
 
 8.2 Equivalence and sign-off
 ----------------------------
@@ -417,16 +465,76 @@ budget entry, and in every arrangement tried that is revision A's
 locked entry, so ``make eco-budgets`` reads revision B's SDC and checks
 the sample budget of 5.6 ns and the event budgets of 6.1 ns itself.
 
-9 Open items
-============
+9 Spare cells
+=============
+
+9.1 Count and places
+--------------------
+
+Both revisions carry 490 spare cells in 26 clusters for metal-only
+changes (``doc/spec.rst``, section 10). Revision B's ECO leaves them as
+revision A has them. The following table gives the count of each cell.
+
+=============================  =====  =========================================
+Cell                           Count  Use
+=============================  =====  =========================================
+``sky130_fd_sc_hd__inv_2``     52     inverter
+``sky130_fd_sc_hd__inv_4``     26     inverter, stronger
+``sky130_fd_sc_hd__buf_2``     26     buffer
+``sky130_fd_sc_hd__buf_4``     26     buffer, stronger
+``sky130_fd_sc_hd__nand2_2``   52     NAND2
+``sky130_fd_sc_hd__nor2_2``    52     NOR2
+``sky130_fd_sc_hd__a21oi_2``   26     AND-OR-invert
+``sky130_fd_sc_hd__o21ai_2``   26     OR-AND-invert
+``sky130_fd_sc_hd__xor2_2``    26     XOR2
+``sky130_fd_sc_hd__mux2_2``    52     MUX2
+``sky130_fd_sc_hd__diode_2``   52     antenna diode for a new long wire
+``sky130_fd_sc_hd__sdfrtp_1``  48     scan flip-flop with asynchronous reset,
+                                      42 on ``clk`` and 6 on ``reg_clk``
+``sky130_fd_sc_hd__conb_1``    26     tie cell, one a cluster
+=============================  =====  =========================================
+
+The clusters are centred at the places that the specification's section
+10.2 gives, and ``flow/spare_plan.tcl`` holds the same list. Each spare
+lies within 60 um of its cluster's centre, and every register of the
+design within 438 um of one. The spares take 4,527 um2, and the
+utilization over the L is 46.71% with them and 46.65% without them
+(standard cells, taps and macros, filler and decap cells aside), both
+measured by ``make flow-spares`` on revision A's routed database. The
+spare flip-flops are sinks of their clock trees and are counted in the
+clock figures of section 5. They stand outside the scan chains, so the
+chain lengths of section 7.2 are those without them.
+
+9.2 Asking for a metal-only change
+----------------------------------
+
+The top level asks for a metal-only change with the changed RTL and the
+revision it applies to. The partition makes the change on revision A's
+routed database, as section 10.5 of the specification describes: only
+mcon, met1 to met4 and the vias between them change, every cell keeps
+its place, and met5 with the grid is untouched. Revision B is then made
+again from the changed revision A. The top level receives both
+revisions' views again, with the same abstract, pins and supply
+straps, so that only the GDS of the eight changed layers, the netlist,
+the SPEF and the timing models differ. A change that needs a gate the
+spare mix lacks, more spares than the nearest clusters hold, or a new
+register under scan beyond one spare flip-flop stitched into a chain is
+not metal-only and needs a new layout.
+
+10 Open items
+=============
 
 * The ``sdc`` check of sign-off cannot hold revision B's tighter budgets
   (section 8.2); ``make eco-budgets`` stands in.
 * The routed netlist of either revision is not proved equal to the RTL
   by the equivalence checker, which gives no answer at the copied clock
   gates. Sign-off's ``equiv`` check proves it equal to the synthesized
-  netlist, and its ``rtl`` check rests 917 of 20,251 compare points on
+  netlist, and its ``rtl`` check rests 918 of 20,251 compare points on
   random simulation.
+* The Liberty models at ss are up to 11.6 ps pessimistic on some late
+  clock-to-output arcs (section 2.4).
+* No metal-only change has been made, so the procedure of section 9.2
+  and of the specification's section 10.5 has not been run.
 * The partition carries no metal fill, so the top level fills around it.
 * Both revisions are delivered until the move of the capture block is
   approved.

@@ -354,7 +354,9 @@ reg_clk-domain flops, so no chain crosses a clock domain. ``scan_en``
 selects shift. ``scan_mode`` bypasses the reset synchronizers and enables
 the clock gates. Both are 0 in ``func`` and 1 in ``shift``. Scan flops are
 swapped in after the floorplan and stitched by location after global
-placement, and no chain ends on a synchronizer's first stage.
+placement, and no chain ends on a synchronizer's first stage. The spare
+scan flip-flops of section 10 stand outside the chains until a
+metal-only change uses one.
 
 Clock gates use the ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp``.
 
@@ -447,7 +449,7 @@ memory clock pins counted. A clkbuf_16 trunk costs about 0.6 ns per mm at
 ss, so every clk-domain cluster is kept within about 2.5 mm (Manhattan)
 of the clock pin, which puts the insertion delay near 2.7 ns.
 
-As built (run R3), the clk trunk runs from the pin over repeater chains
+As built, the clk trunk runs from the pin over repeater chains
 of clkbuf_16 to 21 tap groups of about 250 sinks and to ten branches for
 clock-gate groups; the tree builder grows only the trees below the taps.
 Each branch is padded with delay cells to the latest one, clock gates
@@ -455,22 +457,27 @@ whose registers spread over more than 400 um are copied once per group
 of their registers, and ``reg_clk`` is delayed at its root to the mean
 arrival of ``clk``, so that the shift-mode crossings hold without
 buffers. The event FIFO is placed within 2.5 mm of the clock pin.
-Measured on extracted parasitics, one corner a session:
+The spare flip-flops of section 10 are sinks of these trees. The trunk
+forms its tap groups from the design's own sinks and adds each spare
+to the nearest group afterwards. The following table gives the figures
+of release 1.1 (run R10, with the spares), measured by ``make
+flow-clock`` one corner a session on parasitics extracted as sign-off
+extracts them.
 
 =========  ===========  ==============  =========  ==============
 Clock      Corner       Insertion (ns)  Skew (ns)  Sinks
 =========  ===========  ==============  =========  ==============
-clk        ss_100C      3.218           0.558      6,418
-clk        tt_025C      1.826           0.347      6,418
-clk        ff_n40C      1.225           0.234      6,418
-reg_clk    ss_100C      2.775           0.008      123
-reg_clk    tt_025C      1.581           0.006      123
-reg_clk    ff_n40C      1.064           0.004      123
+clk        ss_100C      3.399           0.507      6,460
+clk        tt_025C      1.946           0.333      6,460
+clk        ff_n40C      1.302           0.220      6,460
+reg_clk    ss_100C      3.113           0.017      129
+reg_clk    tt_025C      1.760           0.012      129
+reg_clk    ff_n40C      1.179           0.009      129
 =========  ===========  ==============  =========  ==============
 
-Sinks are register and memory clock pins; the 20 memory clock pins
-arrive between 2.659 and 3.068 ns at ss, and the 78 clk port registers
-between 2.753 and 3.182 ns.
+Sinks are register and memory clock pins, the 48 spare flip-flops
+included; the 20 memory clock pins arrive between 2.898 and 3.315 ns at
+ss, and the 77 clk port registers between 2.947 and 3.347 ns.
 
 9 Revision B
 ============

@@ -53,6 +53,19 @@ R8    e6bbafb     release 1.0, both      +0.316,   0         +0.113,   11 (adj.)
                   clone
 R9    8bcd797     rev. A sign-off,       +0.316    0         +0.113    11 (adj.)    0      421,164      ``signoff_r8.rst``
                   --release
+X1    e87e9ec     views on sign-off's    +0.316,   0         +0.113,   -            -      -            ``parasitics_x1.rst``
+                  extraction, release    +0.315              +0.111
+                  1.0 layout
+SP1   trial       GDS, 422 spares        -         -         -         -            -      -            ``spares_sp.rst``
+SP2   trial       GDS, spare flops       -         -         -         -            -      -            ``spares_sp.rst``
+                  drive 1
+SP3   4947aae     sign-off stopped in    +0.592    0         +0.117    -            -      -            ``spares_sp.rst``
+                  DRC, 412 spares
+SP4   10a70b0     GDS, 490 spares        -         -         -         -            -      -            ``spares_sp.rst``
+R10   0d59ae7     sign-off, spares,      +0.780    0         +0.122    27 (adj.)    0      431,784      ``signoff_r10.rst``
+                  --record
+B4    0d59ae7     rev. B ECO sign-off,   +0.753    0         +0.120    -            0      431,003      ``signoff_r10.rst``
+                  spares, --record
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
@@ -66,12 +79,21 @@ only the touched nets, so the global router's overflow is not given.
 B0's slack is the router's estimate at global route, and B1's comes from
 the router's timing on extracted parasitics, with revision B's budgets.
 
-T1, R1 to R9, B2 and B3 are whole sign-off runs. Their slacks are sign-off's, on
+T1, R1 to R10, B2 to B4 are whole sign-off runs. Their slacks are sign-off's, on
 extracted parasitics, worst over both modes and the three corners (hold
-at ff_n40C_1v95 for R1 to R9, in shift at ss_100C_1v60 for T1). Overflow
+at ff_n40C_1v95 for R1 to R10, in shift at ss_100C_1v60 for T1). Overflow
 there is the global router's count of tracks over its adjusted capacity,
 with free tracks on every such edge, and DRC is the sign-off deck's
 count. T1 ran on a scratch copy of the layout scripts before they were
-committed, so it carries no commit. The area of R1 to R9 is sign-off's
+committed, so it carries no commit. The area of R1 to R10 and B4 is sign-off's
 cell area of the routed design. R2, R6, R7 and R8 are ``make signoff`` on a fresh clone, and R8 gives
 revision A's figures first and revision B's second.
+
+X1 timed release 1.0's layouts (R7's and B3's databases) with ``make
+views-check`` after the extraction fix; its slacks are that check's,
+revision A first. SP1 and SP2 ran the spare stage from scratch copies of
+its scripts before they were committed, so they carry no commit. SP3's
+slacks come from ``signoff run --only slack,electrical,clocks`` on its
+database, after its whole sign-off run had been stopped in the DRC
+check. SP4's layout is R10's, rebuilt at commit 0d59ae7, whose layout
+scripts are those of 10a70b0.

@@ -1,30 +1,30 @@
 name,figure,value
 defect_detector,bench_pixel_msps,90.001
-defect_detector,cell_area_um2,421164
+defect_detector,cell_area_um2,431784
 defect_detector,core_area_um2,8.50222e+06
 defect_detector,die_area_um2,8.62856e+06
 defect_detector,excepted_endpoints,2712
 defect_detector,exceptions,14
-defect_detector,hold_slack_ns,0.112921
+defect_detector,hold_slack_ns,0.121782
 defect_detector,max_delays_ns,71.111
 defect_detector,period_ns,11.111
-defect_detector,power_mw,157.747
-defect_detector,setup_slack_ns,0.316083
+defect_detector,power_mw,158.589
+defect_detector,setup_slack_ns,0.78043
 defect_detector,synth_cells,23680
 defect_detector,timed_endpoints,37034
-defect_detector,wire_length_um,2.43154e+06
+defect_detector,wire_length_um,2.43604e+06
 defect_detector_revb,bench_pixel_msps,90.001
-defect_detector_revb,cell_area_um2,420404
-defect_detector_revb,cells_touched,71
+defect_detector_revb,cell_area_um2,431003
+defect_detector_revb,cells_touched,72
 defect_detector_revb,core_area_um2,8.50222e+06
 defect_detector_revb,die_area_um2,8.62856e+06
 defect_detector_revb,excepted_endpoints,2712
 defect_detector_revb,exceptions,14
-defect_detector_revb,hold_slack_ns,0.111592
+defect_detector_revb,hold_slack_ns,0.120494
 defect_detector_revb,max_delays_ns,71.111
 defect_detector_revb,period_ns,11.111
-defect_detector_revb,power_mw,157.749
-defect_detector_revb,setup_slack_ns,0.315076
+defect_detector_revb,power_mw,158.584
+defect_detector_revb,setup_slack_ns,0.752832
 defect_detector_revb,synth_cells,23680
 defect_detector_revb,timed_endpoints,37034
-defect_detector_revb,wire_length_um,2.40164e+06
+defect_detector_revb,wire_length_um,2.40601e+06
