@@ -28,3 +28,32 @@ endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(foreach corner,$(MODEL_CHECK_CORNERS),\
     $(eval $(call model_check,$(revision),$(corner)))))
+
+# ------------------------------------------------------------
+# Probe of the late clock-to-output tables
+# ------------------------------------------------------------
+
+# In the model writer's session: a model without derates and the
+# timer's late and early arrivals at a few outputs (flow/models_probe.tcl);
+# the open timer's own model (flow/models_open.tcl); then the values of
+# the three models and the timer side by side (flow/models_compare.py).
+PROBE_REVISION ?= revA
+PROBE_CORNER   ?= ss_100C_1v60
+PROBE_PORTS    ?= evt_valid evt_data[26] scan_out[4] reg_ack
+PROBE_DIR       = $(VIEW_WORK)/$(PROBE_REVISION)
+
+.PHONY: views-models-probe
+views-models-probe: $(call view_files,$(PROBE_REVISION)) flow/models_probe.tcl flow/models_open.tcl flow/models_compare.py
+	FLOW_DB=$(call view_results,$(PROBE_REVISION))/6_final.odb VIEW_LIBS="$(call view_libs,$(PROBE_CORNER))" \
+	VIEW_SDC=$(PROBE_DIR)/model_$(PROBE_CORNER).sdc VIEW_SPEF=$(PROBE_DIR)/defect_detector_$(PROBE_CORNER).spef \
+	PROBE_PORTS="$(PROBE_PORTS)" PROBE_MODEL=$(PROBE_DIR)/probe_$(PROBE_CORNER).lib \
+	$(LAYPNR) -exit flow/models_probe.tcl > $(PROBE_DIR)/probe_$(PROBE_CORNER).log 2>&1 \
+	    || { tail -n 20 $(PROBE_DIR)/probe_$(PROBE_CORNER).log; exit 1; }
+	VIEW_LIBS="$(call view_libs,$(PROBE_CORNER))" VIEW_NETLIST=$(PROBE_DIR)/defect_detector.v \
+	VIEW_SPEF=$(PROBE_DIR)/defect_detector_$(PROBE_CORNER).spef VIEW_SDC=$(PROBE_DIR)/model_$(PROBE_CORNER).sdc \
+	PROBE_MODEL=$(PROBE_DIR)/open_$(PROBE_CORNER).lib \
+	$(STA) -no_init -exit flow/models_open.tcl > $(PROBE_DIR)/open_$(PROBE_CORNER).log 2>&1 \
+	    || { tail -n 20 $(PROBE_DIR)/open_$(PROBE_CORNER).log; exit 1; }
+	$(PYTHON_EXE) flow/models_compare.py $(PROBE_DIR)/defect_detector_$(PROBE_CORNER).lib \
+	    $(PROBE_DIR)/probe_$(PROBE_CORNER).lib $(PROBE_DIR)/open_$(PROBE_CORNER).lib \
+	    $(PROBE_DIR)/probe_$(PROBE_CORNER).log $(PROBE_PORTS)
