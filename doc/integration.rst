@@ -198,8 +198,16 @@ there by that much. The early clock-to-output arcs lie within 2.3 ps,
 and every setup and hold arc within 1.5 ps. The
 layout tool's own timer and OpenSTA give the same data arrival at these
 outputs within 1.1 ps, so the excess comes from the model writer's late
-tables. Its cause was not found. The check was seen to fail on a model
-with one setup value moved by 20 ps.
+tables. Run V1 (``make views-models-probe``, ``runs/models_v1.rst``)
+found it to be a constant added to the whole late table of each such
+arc, 9.1 to 11.2 ps on the ``clk`` outputs probed, at every clock slew
+and load, with or without derates, while the writer's early tables and
+the timer's late and early arrivals agree. Why the writer adds it was
+not found. The open timer's model matches the timer there within
+1.2 ps but has scalar setup and hold values and no clock-slew axis, so
+it was not taken. The models are pessimistic for setup at the top by
+at most that excess and do not change hold. The check was seen to fail
+on a model with one setup value moved by 20 ps.
 
 3 Pins
 ======

@@ -66,6 +66,11 @@ R10   0d59ae7     sign-off, spares,      +0.780    0         +0.122    27 (adj.)
                   --record
 B4    0d59ae7     rev. B ECO sign-off,   +0.753    0         +0.120    -            0      431,003      ``signoff_r10.rst``
                   spares, --record
+V1    71f37e3     models' late clock-    -         -         -         -            -      -            ``models_v1.rst``
+                  to-output tables
+R11   9c9dcd4     release 1.1, both      +0.780,   0         +0.122,   27 (adj.)    0      431,784,     ``signoff_r11.rst``
+                  revisions, clean       +0.753              +0.120                        431,003
+                  clone, --release
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
@@ -79,15 +84,15 @@ only the touched nets, so the global router's overflow is not given.
 B0's slack is the router's estimate at global route, and B1's comes from
 the router's timing on extracted parasitics, with revision B's budgets.
 
-T1, R1 to R10, B2 to B4 are whole sign-off runs. Their slacks are sign-off's, on
+T1, R1 to R11, B2 to B4 are whole sign-off runs. Their slacks are sign-off's, on
 extracted parasitics, worst over both modes and the three corners (hold
-at ff_n40C_1v95 for R1 to R10, in shift at ss_100C_1v60 for T1). Overflow
+at ff_n40C_1v95 for R1 to R11, in shift at ss_100C_1v60 for T1). Overflow
 there is the global router's count of tracks over its adjusted capacity,
 with free tracks on every such edge, and DRC is the sign-off deck's
 count. T1 ran on a scratch copy of the layout scripts before they were
-committed, so it carries no commit. The area of R1 to R10 and B4 is sign-off's
-cell area of the routed design. R2, R6, R7 and R8 are ``make signoff`` on a fresh clone, and R8 gives
-revision A's figures first and revision B's second.
+committed, so it carries no commit. The area of R1 to R11 and B4 is sign-off's
+cell area of the routed design. R2, R6, R7, R8 and R11 are ``make signoff`` on a fresh clone, and R8
+and R11 give revision A's figures first and revision B's second.
 
 X1 timed release 1.0's layouts (R7's and B3's databases) with ``make
 views-check`` after the extraction fix; its slacks are that check's,

@@ -14,7 +14,8 @@ of ``flow/spare_cells.tcl``, each followed by ``make flow-spares`` and
 ``make flow-clock`` on parasitics extracted as sign-off extracts them.
 The stage inserts the spares at the entry of repair, on the database of
 global placement, which is the same in every build, so the builds
-differ only from that stage on. SP4's layout is the one signed off in R10.
+differ only from that stage on. Each full build took about 1.5 minutes
+on 8 threads. SP4's layout is the one signed off in R10.
 
 2 Builds
 ========
