@@ -46,11 +46,18 @@ as do bits not shown. Registers marked holding take effect at the next
 start of field after a commit. The reset value of every holding register
 is also its active value after reset.
 
+The map covers releases 1.0 and 1.1 and metal revision 1 (release 1.2).
+Metal revision 1 adds ``REVISION`` at address 0x02 and bit 7
+``fifo_full`` of ``STATUS``, marked below. Releases 1.0 and 1.1 have
+neither, so they read 0 at address 0x02 and in ``STATUS`` bit 7 and
+ignore writes there. Address 0x03 is unlisted in every release.
+
 =======  ================  =======  ========  ==========  ===============================================
 Address  Name              Access   Domain    Reset       Fields
 =======  ================  =======  ========  ==========  ===============================================
 0x00     ``ID``            RO       reg_clk   0x44455431  identification
 0x01     ``BRIDGE``        RO       reg_clk   0x1         bit 0 ``core_in_reset`` (clk domain in reset)
+0x02     ``REVISION``      RO       clk       0x1         31:0 metal revision, 1 (metal revision 1 only)
 0x04     ``CTRL``          WO       clk       0           bit 0 ``commit``, write 1 to commit; reads 0
 0x05     ``STATUS``        RO/W1C   clk       0           see below
 0x06     ``DROPS``         RO/W     clk       0           15:0 dropped records, saturating; any write clears
@@ -90,7 +97,13 @@ Bit  Name                Access  Set when
 4    ``field_overrun``   W1C     a field has more than ``FIELD_TURNS`` turns
 5    ``drop``            W1C     a record is dropped
 6    ``in_field``        RO      a start of field has been accepted since reset
+7    ``fifo_full``       W1C     the event FIFO holds 16 records (metal revision 1)
 ===  ==================  ======  =====================================================
+
+The event FIFO holds 16 records, 15 in its ring and one in its output
+register, only while its stall flag is set, since admission allows more
+than nine records ahead only then (specification, section 2.7). Bit 7
+therefore shows back-pressure that has filled the FIFO.
 
 Values outside the stated ranges of ``TURN_SAMPLES``, ``FIELD_TURNS`` and
 ``GRID_COLS`` give unspecified records but never stop the stream.
@@ -107,9 +120,10 @@ them until ``reg_ack`` rises, then lowers ``reg_req``. The partition lowers
 
 Accesses to 0x00 and 0x01 complete in the reg_clk domain, with
 ``reg_ack`` rising at the edge after the one that samples ``reg_req``
-high. Every other access crosses to the clk domain and back. The port
-samples ``reg_req`` from the third ``reg_clk`` edge after ``reg_rst_n``
-rises, so no acknowledge rises before the fourth.
+high. Every other access, ``REVISION`` included, crosses to the clk
+domain and back. The port samples ``reg_req`` from the third ``reg_clk``
+edge after ``reg_rst_n`` rises, so no acknowledge rises before the
+fourth.
 
 4 Event bus
 ===========
@@ -142,6 +156,8 @@ commit, before the start of field             before the start of field is accep
                                               write that crosses as the start of field arrives
 W1C write and a new event on one STATUS bit   The bit stays set (the event wins)
 in one cycle
+W1C write of ``fifo_full`` and a full FIFO    The bit stays set if the FIFO holds 16 records in the cycle of
+                                              the write (metal revision 1)
 DROPS write and a drop in one cycle           The counter clears; the drop of that cycle is not counted
 Access to a clk-domain register with          Not acknowledged while ``rst_n`` is low; completes after the
 ``rst_n`` low                                 reset ends, against the reset values
@@ -155,12 +171,24 @@ access                                        end, every clk-domain register hol
                                               access writes it
 Access in the first cycle after either        Completes normally (clk-domain accesses after the crossing)
 reset ends
+Read of ``REVISION`` with ``rst_n`` low       Not acknowledged while ``rst_n`` is low; completes after the
+                                              reset ends and returns 1 (metal revision 1)
+Read of ``REVISION`` and either reset         As for any clk-domain access: abandoned if ``reg_rst_n`` falls,
+                                              completed normally in the first cycle after either reset ends;
+                                              a read that completes returns 1 (metal revision 1)
+Write to ``REVISION``                         Acknowledged after the crossing and ignored; ``REVISION`` still
+                                              reads 1 (metal revision 1)
+``reg_rst_n`` low with ``fifo_full`` set      ``fifo_full`` stays set (metal revision 1)
+``rst_n`` low with ``fifo_full`` set          ``fifo_full`` clears (metal revision 1)
 Start of field within two ``clk`` edges       Ignored, as are all samples until the third edge after
 after ``rst_n`` rises                         ``rst_n`` rises; processing starts at the next start of field
 Pit and bump records from one window          The pit record is offered first; the bump record counts it as
                                               ahead if it was admitted
 Record offered with the FIFO full or beyond   Dropped and counted in ``DROPS``; ``STATUS.drop`` is set; the
 the admission limit                           stream never stalls
+Record offered while the FIFO holds 16        Dropped and counted in ``DROPS``; ``STATUS.drop`` is set, and
+                                              ``fifo_full`` is set too, since the FIFO holds 16 records in
+                                              that cycle (metal revision 1)
 Record offered in the cycle another leaves    The leaving record still counts as ahead
 ``evt_ready`` low with ``evt_valid`` high     ``evt_data`` holds; the FIFO's stall flag is set until it empties
 Previous-turn write and pair read of one      Never occurs: a sample is written only when no pending read can

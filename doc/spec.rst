@@ -49,6 +49,10 @@ planned size is about 24,000 cells with every unit at full function. The
 netlist is not padded to reach the first estimate, and the synthesized
 count is now 23,680 cells after later RTL changes.
 
+This specification covers releases 1.0 and 1.1 and metal revision 1
+(release 1.2). Section 11 gives metal revision 1, and the other sections
+name it where it differs.
+
 2 Signal processing
 ===================
 
@@ -301,7 +305,9 @@ Port 1 of the eight single-port memories is held idle.
 The register map, the port protocol and every case in which requests meet
 are given in the interface specification (``doc/interface.rst``). Geometry,
 coefficients and thresholds are holding registers that take effect as
-described in section 2.8.
+described in section 2.8. Metal revision 1 adds the read-only register
+``REVISION`` and the sticky bit ``STATUS.fifo_full`` (interface
+specification, sections 2 and 5).
 
 5 Clocks, resets and test
 =========================
@@ -333,6 +339,9 @@ nothing, and an access in progress is abandoned. Such an access may or may
 not have taken effect. No register has a side effect on read, so a
 repeated access is harmless. The clk domain and the datapath run on.
 
+In metal revision 1, ``rst_n`` clears ``STATUS.fifo_full``, and a reset
+of the reg_clk domain alone leaves it as it is.
+
 5.2 Register bridge
 -------------------
 
@@ -356,7 +365,9 @@ the clock gates. Both are 0 in ``func`` and 1 in ``shift``. Scan flops are
 swapped in after the floorplan and stitched by location after global
 placement, and no chain ends on a synchronizer's first stage. The spare
 scan flip-flops of section 10 stand outside the chains until a
-metal-only change uses one.
+metal-only change uses one. In metal revision 1 the spare flip-flop that
+holds ``STATUS.fifo_full`` joins the nearest clk-domain chain, which
+grows by one flop (section 11.3).
 
 Clock gates use the ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp``.
 
@@ -738,13 +749,14 @@ reset tied inactive.
 
 The spare flip-flops are scan flip-flops that stand outside the eight
 chains, which keep the lengths of section 5.3 until a change uses one.
-A change that uses a spare flip-flop also stitches it into the nearest
-chain of its domain in metal. The scan net between two neighbouring
-chain members is cut and routed through the spare's scan data input and
-output, and its scan enable input moves from the tie to the nearest
-``scan_en`` buffer's net. That chain grows by one, and the scan shift
-simulation, which takes the chain lengths from the netlist, checks it.
-Full scan is thereby kept.
+A change that uses a spare flip-flop moves its reset pin from the tie to
+its domain's synchronized reset and its data input to the new logic,
+and stitches it into the nearest chain of its domain in metal. The scan
+net between two neighbouring chain members is cut and routed through
+the spare's scan data input and output, and its scan enable input moves
+from the tie to the nearest ``scan_en`` buffer's net. That chain grows
+by one, and the scan shift simulation, which takes the chain lengths
+from the netlist, checks it. Full scan is thereby kept.
 
 10.5 Metal-only changes
 -----------------------
@@ -752,36 +764,58 @@ Full scan is thereby kept.
 A metal-only change may alter the contacts from local interconnect to
 met1 (mcon), met1 to met4 and the vias between them (via, via2 and
 via3). Every layer below mcon, local interconnect included, and met5
-with via4, which carry the power grid, stay as they are. The change has
-its own sign-off configuration, whose frozen table keeps
-``base_layers`` against the routed database before the change and names
-those eight layers. That holds every cell, filler included, in its
-place, with its master and its instance name.
+with via4, which carry the power grid, stay as they are. That holds
+every cell, filler included, in its place, with its master and its
+instance name.
 
-A change is made on revision A. Its RTL is committed, and a script on
-revision A's routed database writes the changed database as a flow
-variant of its own. Revision B is then made again by its ECO script on
-the changed revision A, and both are signed off against the changed RTL.
-Revision B's frozen table starts from the changed revision A.
+Revisions A and B and their scripts are frozen, so that both rebuild
+exactly as released. A change is therefore made as a metal revision of
+each of them, revisions A1 and B1 for the first change. Its RTL, model,
+testbench and case changes are patches in ``eco/`` (``eco/m1/`` for
+metal revision 1), which make applies to a copy. They are not committed
+into ``rtl/`` or ``tb/``. Each metal revision is a scripted stage on its
+own revision's routed database, written as a flow variant of its own
+(``a1``, ``b1``). Revision B1 is made by the same metal-only script
+directly on revision B's routed database, and revision B's ECO is not
+run again. Both metal revisions are signed off against the patched RTL.
+
+Each metal revision has its own sign-off configuration. Its frozen
+table starts from its own revision's released routed database, keeps
+``base_layers``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``, and names the eight layers above. On them every net
+keeps its wires except the nets that the change reroutes, which the
+table lists under ``except`` with the reason. The table of B1 thereby
+holds revision B's base layers. Its goals are 0 cells added, removed,
+moved and resized, and the count of rerouted nets is recorded.
 
 The change's netlist keeps every gate of the routed netlist. The changed
-RTL is synthesized, and the logic that differs is found at the cut nets
-where the old and new cones meet. Only that difference is synthesized
-again, with every cell outside the spare mix excluded, and its gates
-are mapped onto free spares, each in the nearest cluster that still has
-one of that function. A spare flip-flop keeps its instance name, and the
-equivalence checks pair it with the RTL register by function. Gates
-that become dead are left in place, their inputs tied by metal to the
-tie net of the nearest cluster.
+RTL is synthesized, and the registers whose next state differs are
+found by comparing the routed netlist with that synthesis. The logic
+that differs is cut where the old and new cones meet, at existing nets
+of the routed netlist. Only that difference is synthesized again, with
+every cell outside the spare mix excluded, which gives its gates. They
+are mapped onto free spares of the nearest clusters, and the mapping is
+arranged so that every new net meets the slew and load limits of the
+constraints. A drive-2 gate cannot drive a wire between two clusters,
+so such a wire is driven by a spare buffer or an inverter pair. Tie
+wires are broken only on the inputs that are used. A spare flip-flop keeps its instance name, and the equivalence
+checks pair it with the RTL register by function. Gates that become
+dead are left in place, their inputs tied by metal to the tie net of the
+nearest cluster.
 
-After the change's nets are routed again, incrementally, on the allowed
-layers, antenna faults are mended with the cluster's spare diodes or by
-moving the wire to a higher layer, since no cell can be added.
+The changed nets are routed again, incrementally, on the allowed
+layers. Antenna faults are mended only with the cluster's spare diodes
+or by moving the wire to a higher layer, since no cell can be added.
 Parasitics are extracted, both modes are timed at ss, tt and ff, the
 clock figures of section 8 are measured, and DRC, LVS, antennas and
-equivalence are checked, as for the first sign-off. The spares that the
-change used go into the list of used spares in ``flow/spare_plan.tcl``,
-and the gates it freed into the list of retired gates.
+equivalence are checked, as for the first sign-off.
+
+The list of spares that the change used and the list of gates that it
+retired belong to the change and stand in its own files (``eco/m1/``
+for metal revision 1). They are not written into
+``flow/spare_plan.tcl``, which feeds revision A's placement stage, so
+that editing it would rebuild revision A. The spare check reads the
+change's lists from the change's files.
 
 10.6 Checks
 -----------
@@ -795,4 +829,109 @@ flip-flop is not on its clock's tree or is a ``clk`` flip-flop more than
 each retired gate must have every input on a tie cell. It also gives the
 distance of every unit's registers to the nearest cluster, and fails
 beyond 450 um, and the utilization over the L with and without the
-spares. It runs on both revisions.
+spares. It runs on both revisions and on each metal revision.
+
+11 Metal revision 1
+===================
+
+11.1 Purpose
+------------
+
+Metal revision 1 (release 1.2) lets software see when back-pressure has
+filled the event FIFO, the state in which every record offered is
+dropped, and tell the revision from releases 1.0 and 1.1. It adds bit 7
+``fifo_full`` of ``STATUS`` and the read-only register ``REVISION`` at
+address 0x02. The register map, the ``STATUS`` bits and the cases in
+which requests meet are given in the interface specification, sections
+2 and 5.
+
+11.2 Function
+-------------
+
+``fifo_full`` is a sticky bit of the clk domain with a reset value of
+0. It is set in every ``clk`` cycle in which the event FIFO holds 16
+records, 15 in the ring and one in the output register. A write of 1 to
+bit 7 clears it, and a set in the cycle of the clearing write wins, as
+for the other sticky bits. Admission allows more than nine records ahead
+only with the stall flag set (section 2.7), so the FIFO holds 16 records
+only after back-pressure.
+
+With the flag set, a record is dropped only when 16 records are ahead of
+it. Either the FIFO holds 16, and ``fifo_full`` is set in that cycle, or
+it holds 15 and the record is the bump record of a window whose pit
+record was admitted. In the second case the FIFO holds 16 in the next
+cycle, which sets ``fifo_full``, unless a record leaves in the cycle of
+the drop. Records dropped with the flag clear, more than nine ahead, do
+not set ``fifo_full``.
+
+``REVISION`` reads 0x00000001, a constant, and writes to it are ignored.
+Releases 1.0 and 1.1 read 0 there, as at any unlisted address. It is
+answered by the read multiplexer of the configuration registers in the
+clk domain, as is every address other than 0x00 and 0x01, so a read
+crosses to the clk domain and back. With ``rst_n`` low a read is not
+acknowledged until the reset ends, and then returns 1. A fall of
+``reg_rst_n`` during a read abandons it, as for any access, and a read
+in the first cycle after either reset ends completes normally.
+
+``rst_n`` clears ``fifo_full``, and ``reg_rst_n`` alone leaves it as it
+is (section 5.1).
+
+Records, latency, throughput, every other register and bit, and the
+ports stay as in releases 1.0 and 1.1. Address 0x03 stays unlisted and
+reads 0.
+
+11.3 Layout
+-----------
+
+Metal revision 1 is made in metal only, by the script of section 10.5,
+as revision A1 on revision A's routed database and revision B1 directly
+on revision B's. Between A and A1, and between B and B1, only the eight
+layers of section 10.5 change: mcon, met1, via, met2, via2, met3, via3
+and met4. Every layer below mcon (li1, licon, poly, diffusion, wells and
+implants) stays as it is, as do via4 and met5, which carry the power
+grid. No cell is added, removed, moved or resized, filler included.
+
+``fifo_full`` is held by one spare ``sdfrtp_1`` flip-flop of the clk
+domain (section 10.4). Its reset pin moves from its tie to the clk
+domain's synchronized reset and its data input to the new logic. It is
+stitched in metal into the nearest clk-domain chain, which grows by one
+flop, so one of chains 0 to 6 holds one flop more than the others. The
+layout script finds that chain and records it in its run record. The
+set and clear of the bit and the read-back of bit 7 and of ``REVISION``
+are mapped onto free spare gates of the mix of section 10.1 in the
+nearest clusters. Gates that become dead, if any, are retired, with
+their inputs tied to the nearest cluster's tie net. The used spares and
+the retired gates are listed in ``eco/m1/``.
+
+11.4 Sign-off
+-------------
+
+Revisions A1 and B1 are each signed off by their own configuration
+(section 10.5) at the targets of revisions A and B. The following table
+gives them.
+
+==============================  ================================================
+Target                          Limit
+==============================  ================================================
+Setup and hold                  met in both modes at ss, tt and ff, on
+                                extracted parasitics with 5% OCV (section 9.4)
+Clock insertion and skew        within 3.5 ns and 0.6 ns for ``clk`` and
+                                ``reg_clk`` at every corner (section 8)
+Port budgets                    revision A's on A1, revision B's on B1
+                                (section 9.1)
+Static IR drop                  within 3% per rail (section 7)
+DRC, LVS, antennas              clean
+Touched cells                   0 added, removed, moved and resized, with the
+                                count of rerouted nets recorded
+Frozen items                    base layers, pins, pin order, outline and clock
+                                tree of the revision's own routed database
+Equivalence                     routed netlist equal to the synthesis of the
+                                patched RTL
+Gate-level bench                the patched bench passes on the routed
+                                netlist
+Scan shift                      all eight chains flushed, the chain that grew
+                                included
+Reset from unknown              no unknown control output
+Spare check                     passes with the used spares left out and each
+                                retired gate's inputs tied (section 10.6)
+==============================  ================================================
