@@ -6,6 +6,9 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/defect_detector.toml
 REVB_CONFIG := signoff/defect_detector_revb.toml
+A1_CONFIG   := signoff/defect_detector_a1.toml
+M1_DIR      := build/m1
+M1_SRC      := $(M1_DIR)/src
 
 include tools/tools.mk
 include formal/formal.mk
@@ -104,6 +107,38 @@ signoff-revb-own: eco
 
 signoff-revb-run: eco
 	signoff run $(REVB_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_revb
+
+# ------------------------------------------------------------
+# Metal revision 1: patched copy of RTL, model, bench and cases
+# ------------------------------------------------------------
+
+# Revisions A and B stay as released. The change's RTL, model, bench,
+# case and design-file edits are patches in eco/m1/, applied to a copy;
+# only files whose content changed get a new date, so their consumers
+# rebuild on content alone.
+M1_PATCHES  = $(sort $(wildcard eco/m1/*.patch))
+M1_INPUTS   = $(wildcard rtl/*.v tb/* model/*.py) design.json $(shell find tests/cases -type f)
+
+.PHONY: m1-src m1-bench m1-function
+
+m1-src: $(M1_SRC)/.applied
+
+$(M1_SRC)/.applied: $(M1_PATCHES) $(M1_INPUTS)
+	rm -rf $(M1_DIR)/stage
+	mkdir -p $(M1_DIR)/stage $(M1_SRC)
+	cp -r rtl tb model tests design.json $(M1_DIR)/stage/
+	for patch in $(M1_PATCHES); do \
+	    patch -s -p1 -d $(M1_DIR)/stage < $$patch || exit 1; \
+	done
+	rsync -rl --checksum --delete $(M1_DIR)/stage/ $(M1_SRC)/
+	rm -rf $(M1_DIR)/stage
+	touch $@
+
+m1-bench: m1-src
+	signoff run $(A1_CONFIG) --only lock,design,bench --out build/signoff/m1-bench
+
+m1-function: m1-src
+	signoff run $(A1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/m1-function
 
 # ------------------------------------------------------------
 # Continuous integration
