@@ -161,3 +161,63 @@ No.  Failing case                                            Severity  Fix      
      leaves out the driver, and section 8's figures predate            measured again with the spares
      the spares
 ===  ======================================================  ========  ===========================================  ======================================
+
+5 Review of metal revision 1
+============================
+
+Section 11 of the specification and the interface rows of metal
+revision 1 were reviewed before the layout change was signed off, with
+only the requirements, section 10, section 11 and the interface
+specification to hand. The review worked the W1C race, each reset alone
+in mid-traffic, the first access after each reset, ``fifo_full`` in the
+cycle of a drop, the new flip-flop in scan and the distance from the
+FIFO's full state to the free spares. It gave 21 findings, two of them
+errors in the documents. The documents were corrected for each, and the
+following table gives the test or run that covers it. Run E1 is the
+record of the change's layout and of the sign-off of A1 and B1
+(``runs/metal_e1.rst``).
+
+===  ======================================================  ========  ===========================================  ======================================
+No.  Failing case                                            Severity  Fix                                          Covered by
+===  ======================================================  ========  ===========================================  ======================================
+33   A clearing write that crosses as the FIFO leaves 16     Low       Both outcomes stated; "holds 16" is the      bench ``fifo_full`` (clear and fill
+     records has one outcome stated, and "holds 16" is not             state of the FIFO's registers at the start   sweeps, 64 and 48 trials)
+     tied to a clock edge                                              of the cycle
+34   A write of 0 to bit 7 is not stated to leave it         Low       Stated in section 11.2                       bench ``fifo_full``
+35   A clear of bit 7 from another strobe than bits 1 to 5   Medium    Section 11.2 requires one strobe; the        equivalence of A1 and B1 with the
+     lets an abandoned write clear some named bits only                change taps the design's own ``STATUS``      patched synthesis; bench ``fifo_full``
+                                                                       write strobe
+36   "``fifo_full`` stays set" under ``reg_rst_n`` ignores   High      Row and general row corrected                bench ``fifo_full_resets`` for the
+     an abandoned clearing write that took effect, and                                                              reset alone; an abandoned clearing
+     "exactly the written value" is wrong for a W1C bit                                                             write is not a directed run
+37   ``rst_n`` falls while a ``STATUS`` or ``REVISION``      Medium    The clk-domain access rows apply; a          bench ``fifo_full_resets`` and
+     read is in flight                                                 ``REVISION`` read held by the reset returns  ``revision``
+                                                                       1
+38   "After the reset ends" is not defined for the first     Low       Section 5.1's release applies                bench ``fifo_full_resets`` (first
+     access                                                                                                         ``reg_clk`` cycle after each reset)
+39   A bump record dropped with 15 held while a record       Medium    Row added to the interface                   not covered: no directed bench or
+     leaves never sets ``fifo_full``, and the interface                                                             model case; listed open
+     did not say so
+40   The grown chain is known only from a run record, and    Medium    Section 11.3 names the flop, its neighbour   scan shift of A1 and B1, 915 flops
+     revision A's patterns do not apply                                and chain 4 at 915 flops                     measured on chain 4
+41   The flop's reset could be tapped ahead of the scan      Medium    Reset net of the other ``STATUS``            reset from unknown on both routed
+     bypass, and the new scan hop could miss hold                      registers; shift mode is timed               netlists; slack in both modes (A1, B1)
+42   The FIFO's count lies 1.5 mm from ``STATUS``, beyond    High      One long wire with buffers in c03, c18 and   run E1; the tap's 0.995 ns at ss
+     a drive-2 spare's reach, and the tapped net takes the             c19; logic beside ``STATUS`` and the bridge  against 0.75 ns is not met
+     new load
+43   "Nearest cluster" is not defined, and two NOR2 a        Low       Mapping arranged by cluster, with the        run E1 (spares by cluster)
+     cluster spread a decode                                           slew and load limits, section 10.5
+44   The sign-off table leaves out slew, crossings,          High      Rows added to section 11.4                   sign-off of A1 and B1
+     coverage, mutants, routing and the grid, and names no
+     bench run
+45   Supply shapes on met1 to met4 are not held by the       Low       The frozen layers hold every net on the      frozen, grid and ir checks of A1 and
+     frozen table                                                      eight layers but the rerouted ones           B1
+===  ======================================================  ========  ===========================================  ======================================
+
+The other findings are notes. ``REVISION`` stalls while ``rst_n`` is low,
+so boot software that probes early reads ``ID`` instead. A1 and B1 both
+read 1 there. No gate is retired, so no long tie wire is drawn. The IR
+drop limit of 3% per rail is the specification's, as for revisions A and
+B. The requirements name revisions A and B only; the spare cells and the
+metal revisions come from section 10 of the specification and are not
+asked for by the requirements.

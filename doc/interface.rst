@@ -157,7 +157,9 @@ commit, before the start of field             before the start of field is accep
 W1C write and a new event on one STATUS bit   The bit stays set (the event wins)
 in one cycle
 W1C write of ``fifo_full`` and a full FIFO    The bit stays set if the FIFO holds 16 records in the cycle of
-                                              the write (metal revision 1)
+                                              the write; a write that crosses as the FIFO leaves 16 finds
+                                              either state, so the bit reads 1 or 0 after it (metal
+                                              revision 1)
 DROPS write and a drop in one cycle           The counter clears; the drop of that cycle is not counted
 Access to a clk-domain register with          Not acknowledged while ``rst_n`` is low; completes after the
 ``rst_n`` low                                 reset ends, against the reset values
@@ -165,7 +167,7 @@ Access to a clk-domain register with          Not acknowledged while ``rst_n`` i
 access                                        effect is lost with the reset of the configuration
 ``reg_rst_n`` falling during an access        ``reg_ack`` falls, the access is abandoned and may or may not
                                               have taken effect; no other register changes, and the written
-                                              register holds its old value or exactly the written value
+                                              register holds its old value or the result of the write
 Both resets falling during a clk-domain       The access is abandoned and never acknowledged; once both resets
 access                                        end, every clk-domain register holds its reset value until a new
                                               access writes it
@@ -178,7 +180,8 @@ Read of ``REVISION`` and either reset         As for any clk-domain access: aban
                                               a read that completes returns 1 (metal revision 1)
 Write to ``REVISION``                         Acknowledged after the crossing and ignored; ``REVISION`` still
                                               reads 1 (metal revision 1)
-``reg_rst_n`` low with ``fifo_full`` set      ``fifo_full`` stays set (metal revision 1)
+``reg_rst_n`` low with ``fifo_full`` set      ``fifo_full`` stays set, unless a clearing write that the reset
+                                              abandoned took effect (metal revision 1)
 ``rst_n`` low with ``fifo_full`` set          ``fifo_full`` clears (metal revision 1)
 Start of field within two ``clk`` edges       Ignored, as are all samples until the third edge after
 after ``rst_n`` rises                         ``rst_n`` rises; processing starts at the next start of field
@@ -190,6 +193,9 @@ Record offered while the FIFO holds 16        Dropped and counted in ``DROPS``; 
                                               ``fifo_full`` is set too, since the FIFO holds 16 records in
                                               that cycle (metal revision 1)
 Record offered in the cycle another leaves    The leaving record still counts as ahead
+Bump record dropped with 15 records held      The pit record of the window fills the FIFO to 16 and
+                                              ``fifo_full`` is set in the next cycle, unless a record leaves
+                                              in the cycle of the drop (metal revision 1)
 ``evt_ready`` low with ``evt_valid`` high     ``evt_data`` holds; the FIFO's stall flag is set until it empties
 Previous-turn write and pair read of one      Never occurs: a sample is written only when no pending read can
 word                                          address its word

@@ -850,9 +850,12 @@ which requests meet are given in the interface specification, sections
 
 ``fifo_full`` is a sticky bit of the clk domain with a reset value of
 0. It is set in every ``clk`` cycle in which the event FIFO holds 16
-records, 15 in the ring and one in the output register. A write of 1 to
-bit 7 clears it, and a set in the cycle of the clearing write wins, as
-for the other sticky bits. Admission allows more than nine records ahead
+records, 15 in the ring and one in the output register, as its
+registers give at the start of the cycle, so it reads 1 from the next
+cycle on. A write of 1 to bit 7 clears it, a write of 0 leaves it, and a
+set in the cycle of the clearing write wins, as for the other sticky
+bits. The clear comes from the same ``STATUS`` write strobe as that of
+bits 1 to 5, so one write clears all the bits that it names or none. Admission allows more than nine records ahead
 only with the stall flag set (section 2.7), so the FIFO holds 16 records
 only after back-pressure.
 
@@ -892,16 +895,18 @@ implants) stays as it is, as do via4 and met5, which carry the power
 grid. No cell is added, removed, moved or resized, filler included.
 
 ``fifo_full`` is held by one spare ``sdfrtp_1`` flip-flop of the clk
-domain (section 10.4). Its reset pin moves from its tie to the clk
-domain's synchronized reset and its data input to the new logic. It is
-stitched in metal into the nearest clk-domain chain, which grows by one
-flop, so one of chains 0 to 6 holds one flop more than the others. The
-layout script finds that chain and records it in its run record. The
-set and clear of the bit and the read-back of bit 7 and of ``REVISION``
-are mapped onto free spare gates of the mix of section 10.1 in the
-nearest clusters. Gates that become dead, if any, are retired, with
-their inputs tied to the nearest cluster's tie net. The used spares and
-the retired gates are listed in ``eco/m1/``.
+domain (section 10.4), ``spare_c20_clk_flop_1`` beside the other
+``STATUS`` registers. Its reset pin moves from its tie to the reset net
+of those registers, which scan mode takes straight from ``rst_n``, and
+its data input to the new logic. It is stitched in metal into the
+nearest clk-domain chain, ahead of ``u_config_regs.cfg_arc_step[0]``,
+so chain 4 holds 915 flops and chains 0 to 3, 5 and 6 hold 914, in both
+A1 and B1. Test patterns of revisions A and B do not apply to A1 and
+B1. The set and clear of the bit and the read-back of bit 7 and of
+``REVISION`` are mapped onto free spares of the mix of section 10.1 in
+clusters c18 and c20, and the FIFO's occupancy bit reaches c20 through
+buffers in c03, c18 and c19. No gate becomes dead, so none is retired.
+The used spares are listed in ``eco/m1/spares.tcl``.
 
 11.4 Sign-off
 -------------
@@ -929,6 +934,14 @@ Equivalence                     routed netlist equal to the synthesis of the
                                 patched RTL
 Gate-level bench                the patched bench passes on the routed
                                 netlist
+Bench, coverage, mutants        the patched bench on the patched RTL at the
+                                bars of releases 1.0 and 1.1, with the runs
+                                ``fifo_full``, ``fifo_full_resets`` and
+                                ``revision``
+Crossings                       as for revisions A and B
+Slew, capacitance, fanout       the limits of the constraints, new nets
+                                included
+Placement, routing, grid        as for revisions A and B
 Scan shift                      all eight chains flushed, the chain that grew
                                 included
 Reset from unknown              no unknown control output
