@@ -77,11 +77,13 @@ early: $(FLOW_RESULTS)/3_3_place_gp.def
 # insertion and skew at each corner, the floorplan (revision A) or the
 # pin move (revision B), and the spare cells. Then the sign-off
 # command, whole, in both modes. Revision B is the ECO on revision A's
-# routed database.
+# routed database. Metal revisions A1 and B1 follow, each on its own
+# revision's routed database (tools/metal.mk).
 ROUTED_SIM_DIR = build/sims-routed
 REVB_SIM_DIR   = build/sims-revb
 
-signoff: signoff-own signoff-run signoff-revb-own signoff-revb-run
+signoff: signoff-own signoff-run signoff-revb-own signoff-revb-run \
+         signoff-a1-own signoff-a1-run signoff-b1-own signoff-b1-run
 
 signoff-own: flow-final
 	$(MAKE) --no-print-directory sim-scan SIM_DIR=$(ROUTED_SIM_DIR) SCAN_DB=$(FLOW_RESULTS)/6_final.odb
@@ -144,7 +146,7 @@ m1-function: m1-src
 # Continuous integration
 # ------------------------------------------------------------
 
-ci: check-cases model-test function place check-place equivalence sim-scan sim-xcheck early
+ci: check-cases model-test function m1-bench place check-place equivalence sim-scan sim-xcheck early
 
 clean:
 	rm -rf build/*

@@ -5,6 +5,11 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] spare_plan.tcl]
 
+# A metal-only change keeps its used and retired spares in its own list
+if {[info exists ::env(SPARES_CHANGE)] && $::env(SPARES_CHANGE) ne ""} {
+    source $::env(SPARES_CHANGE)
+}
+
 read_db $::env(FLOW_DB)
 set block [ord::get_db_block]
 

@@ -13,6 +13,7 @@ import zlib
 
 MARK = (255, 0, 255, 255)
 FRAME = (255, 255, 0, 255)
+USED = (0, 255, 0, 255)
 
 
 def read_def(path):
@@ -30,7 +31,8 @@ def read_def(path):
             elif line.lstrip().startswith("- spare_"):
                 found = re.search(r"- (spare_(c\d+)_\S+) \S+ .*?(PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
                 if found:
-                    spares.append((found.group(2), int(found.group(4)) / units, int(found.group(5)) / units))
+                    spares.append((found.group(2), int(found.group(4)) / units, int(found.group(5)) / units,
+                                   found.group(1)))
     if die is None:
         sys.exit("mark_spares: no DIEAREA in %s" % path)
     if not spares:
@@ -92,8 +94,11 @@ def write_png(path, width, height, channels, rows):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: mark_spares.py ROUTED.def IN.png OUT.png")
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: mark_spares.py ROUTED.def IN.png OUT.png [USED_LIST]")
+    used = set()
+    if len(sys.argv) == 5:
+        used = set(re.findall(r"\bspare_c\d+_\w+", open(sys.argv[4]).read()))
     die, spares = read_def(sys.argv[1])
     width, height, channels, rows = read_png(sys.argv[2])
 
@@ -106,12 +111,13 @@ def main():
             rows[py][px * channels:(px + 1) * channels] = bytes(colour[:channels])
 
     clusters = {}
-    for cluster, x, y in spares:
+    for cluster, x, y, name in sorted(spares, key=lambda spare: spare[3] in used):
         clusters.setdefault(cluster, []).append((x, y))
         px, py = pixel(x, y)
-        for dx in range(-1, 2):
-            for dy in range(-1, 2):
-                paint(px + dx, py + dy, MARK)
+        size, colour = (3, USED) if name in used else (1, MARK)
+        for dx in range(-size, size + 1):
+            for dy in range(-size, size + 1):
+                paint(px + dx, py + dy, colour)
     for places in clusters.values():
         left, right = pixel(min(p[0] for p in places) - 15, 0)[0], pixel(max(p[0] for p in places) + 15, 0)[0]
         top, bottom = pixel(0, max(p[1] for p in places) + 15)[1], pixel(0, min(p[1] for p in places) - 15)[1]
@@ -122,7 +128,10 @@ def main():
             paint(left, py, FRAME)
             paint(right, py, FRAME)
     write_png(sys.argv[3], width, height, channels, rows)
-    print("mark_spares: %d spares in %d clusters marked" % (len(spares), len(clusters)))
+    marked = sum(1 for spare in spares if spare[3] in used)
+    if used and marked != len(used):
+        sys.exit("mark_spares: %d used spares listed, %d found" % (len(used), marked))
+    print("mark_spares: %d spares in %d clusters marked, %d of them used" % (len(spares), len(clusters), marked))
 
 
 if __name__ == "__main__":
