@@ -169,13 +169,14 @@ CLOCK_SPEF_DIR      ?= $(FLOW_REPORTS)
 CLOCK_CORNERS       ?= $(RC_CORNERS)
 CLOCK_MAX_INSERTION ?= 3.5
 CLOCK_MAX_SKEW      ?= 0.6
+CLOCK_REPORTS       ?= $(FLOW_REPORTS)
 SRAM_LIB             = $(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
 
 flow-clock: $(CLOCK_INPUT) $(SRAM_LIB) $(if $(CLOCK_SPEF_DIR),$(foreach c,$(CLOCK_CORNERS),$(CLOCK_SPEF_DIR)/rc_$(c).spef))
-	@mkdir -p $(FLOW_REPORTS)
+	@mkdir -p $(CLOCK_REPORTS)
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
-	    report=$(FLOW_REPORTS)/clock_$$corner.rpt; \
+	    report=$(CLOCK_REPORTS)/clock_$$corner.rpt; \
 	    FLOW_DB=$(CLOCK_INPUT) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_CORNER=$$corner \
 	    FLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
 	    FLOW_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/rc_$$corner.spef) \
@@ -204,7 +205,7 @@ flow-clock-branches: $(CLOCK_SPEF_DIR)/rc_ss_100C_1v60.spef
 SPARES_DB ?= $(FLOW_RESULTS)/6_final.odb
 
 flow-spares: $(SPARES_DB)
-	@FLOW_DB=$(SPARES_DB) $(LAYPNR) -exit $(CURDIR)/flow/check_spares.tcl > $(basename $(SPARES_DB)).spares.rpt 2>&1; \
+	@FLOW_DB=$(SPARES_DB) SPARES_CHANGE=$(SPARES_CHANGE) $(LAYPNR) -exit $(CURDIR)/flow/check_spares.tcl > $(basename $(SPARES_DB)).spares.rpt 2>&1; \
 	status=$$?; \
 	grep -E '^(FAIL|spares)' $(basename $(SPARES_DB)).spares.rpt || echo "spares-check: no verdict"; \
 	exit $$status

@@ -21,6 +21,8 @@ SCAN_DB        ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 SCAN_DIR        = $(SIM_DIR)/scan
 SCAN_NETLIST    = $(SCAN_DIR)/$(TOP).v
 SCAN_CHAINS     = $(SCAN_DIR)/chains.hex
+SCAN_TB_DIR    ?= tb
+SCAN_USED      ?=
 
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 XCHECK_DIR      = $(SIM_DIR)/xcheck
@@ -82,11 +84,11 @@ $(SCAN_NETLIST): $(SCAN_DB)
 	$(LAYPNR) -exit $(SCAN_DIR)/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
 	    || { cat $(SCAN_DIR)/write_netlist.log; exit 1; }
 
-$(SCAN_CHAINS): $(SCAN_NETLIST) tb/scan_chains.py
-	python3 tb/scan_chains.py --top $(TOP) -o $@ $<
+$(SCAN_CHAINS): $(SCAN_NETLIST) $(SCAN_TB_DIR)/scan_chains.py FORCE
+	python3 $(SCAN_TB_DIR)/scan_chains.py --top $(TOP) $(if $(SCAN_USED),--used $(SCAN_USED)) -o $@ $<
 
-$(SCAN_DIR)/verdict.txt: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SRAM_MODEL) tb/scan_shift_tb.sv FORCE
-	@$(call sim_options,$(SCAN_DIR)/files.f,"tb/scan_shift_tb.sv" "$(SCAN_NETLIST)")
+$(SCAN_DIR)/verdict.txt: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SRAM_MODEL) $(SCAN_TB_DIR)/scan_shift_tb.sv FORCE
+	@$(call sim_options,$(SCAN_DIR)/files.f,"$(SCAN_TB_DIR)/scan_shift_tb.sv" "$(SCAN_NETLIST)")
 	$(call sim_run,$(SCAN_DIR),scan_shift_tb,+chains=$(SCAN_CHAINS))
 
 # ------------------------------------------------------------

@@ -95,3 +95,9 @@ endif
 
 -include tools/views.mk
 -include tools/models.mk
+
+# ------------------------------------------------------------
+# Metal revision 1
+# ------------------------------------------------------------
+
+-include tools/metal.mk

@@ -1,0 +1,118 @@
+# ------------------------------------------------------------
+# metal.mk : metal revision 1 on gatesyn and laypnr
+# ------------------------------------------------------------
+
+M1_ECO        = eco/m1
+M1_SYNTH_DIR  = $(M1_DIR)/synth
+M1_NETLIST    = $(M1_SYNTH_DIR)/$(TOP).v
+M1_SPARE_MIX  = inv_2 inv_4 buf_2 buf_4 nand2_2 nor2_2 a21oi_2 o21ai_2 xor2_2 mux2_2
+M1_SLOW_LIB   = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
+M1_SCRIPTS   := $(addprefix $(CURDIR)/flow/, metal_change.tcl common.tcl route_layers.tcl tie_padding.tcl)
+M1_THREADS   ?= 8
+
+.PHONY: m1-synth m1-difference metal metal-a1 metal-b1 \
+        signoff-a1-own signoff-a1-run signoff-b1-own signoff-b1-run
+
+# ------------------------------------------------------------
+# Patched RTL and the difference
+# ------------------------------------------------------------
+
+m1-synth: $(M1_NETLIST)
+
+# The inner make names the patched files; its own rule then builds it
+ifneq ($(SYNTH_DIR),$(M1_SYNTH_DIR))
+$(M1_NETLIST): $(M1_SRC)/.applied tools/synth.tcl $(SYNTH_SDC)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(M1_SYNTH_DIR) RTL_FILES="$$(ls $(M1_SRC)/rtl/*.v | sort | tr '\n' ' ')"
+endif
+
+# Only the spare mix may be used: every other cell of the library is
+# passed to --dont-use
+$(M1_DIR)/difference_net.v: $(M1_ECO)/difference.v
+	@mkdir -p $(@D)
+	dont_use=$$(grep -o 'cell *( *"sky130_fd_sc_hd__[a-z0-9_]*"' $(M1_SLOW_LIB) | sed 's/.*"\(.*\)"/\1/' \
+	    | grep -v -x -E '$(subst $(space),|,$(addprefix sky130_fd_sc_hd__,$(M1_SPARE_MIX)))' \
+	    | sed 's/^/--dont-use /'); \
+	$(GATESYN) --top m1_difference --lib $(M1_SLOW_LIB) $$dont_use -o $@ $< > $(M1_DIR)/difference.log 2>&1 \
+	    || { tail -n 20 $(M1_DIR)/difference.log; exit 1; }
+	@grep -E 'FLOW-040' $(M1_DIR)/difference.log | cut -c 1-120
+
+m1-difference: $(M1_DIR)/difference_net.v
+
+space := $(subst ,, )
+
+# ------------------------------------------------------------
+# Metal revisions A1 and B1
+# ------------------------------------------------------------
+
+FLOW_RESULTS_ROOT = $(FLOW_WORK)/results/sky130hd/defect_detector
+FLOW_REPORTS_ROOT = $(FLOW_WORK)/reports/sky130hd/defect_detector
+FLOW_LOGS_ROOT    = $(FLOW_WORK)/logs/sky130hd/defect_detector
+
+metal: metal-a1 metal-b1
+
+# $(1): variant, $(2): routed database it starts from, $(3): its SDC
+define metal_rules
+metal-$(1): $(FLOW_RESULTS_ROOT)/$(1)/6_final.def $(FLOW_RESULTS_ROOT)/$(1)/6_final.gds $(FLOW_REPORTS_ROOT)/$(1)/6_final.png
+
+# METAL_FROM=2 or 3 in the environment restarts from a saved stage
+$(FLOW_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(2) $(M1_ECO)/change.txt $(M1_SCRIPTS) $(3) $(SRAM_LIB)
+	mkdir -p $(FLOW_LOGS_ROOT)/$(1) $(FLOW_REPORTS_ROOT)/$(1) $$(@D)
+	rm -f $$@ $(FLOW_RESULTS_ROOT)/$(1)/6_1_fill.sdc
+	METAL_START=$(2) METAL_RESULTS=$(FLOW_RESULTS_ROOT)/$(1) METAL_REPORTS=$(FLOW_REPORTS_ROOT)/$(1) \
+	METAL_SDC=$(abspath $(3)) METAL_CHANGE=$(CURDIR)/$(M1_ECO)/change.txt METAL_THREADS=$(M1_THREADS) \
+	METAL_SLOW_LIBS="$(ECO_SLOW_LIBS)" METAL_FAST_LIBS="$(ECO_FAST_LIBS)" \
+	MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
+	$(LAYPNR) -exit $(CURDIR)/flow/metal_change.tcl > $(FLOW_LOGS_ROOT)/$(1)/6_metal.log 2>&1 \
+	    || { grep -E '^(metal:|stage [0-9]:)|ERROR|Error' $(FLOW_LOGS_ROOT)/$(1)/6_metal.log; exit 1; }
+	@grep -E '^(metal:|stage [0-9]:|worst slack)' $(FLOW_LOGS_ROOT)/$(1)/6_metal.log | cut -c 1-200
+
+$(FLOW_RESULTS_ROOT)/$(1)/6_final.odb: | $(FLOW_RESULTS_ROOT)/$(1)/6_final.def ;
+
+$(FLOW_RESULTS_ROOT)/$(1)/6_final.def: $(FLOW_RESULTS_ROOT)/$(1)/6_1_fill.odb
+	cp $(FLOW_RESULTS_ROOT)/$(1)/6_1_fill.sdc $(FLOW_RESULTS_ROOT)/$(1)/5_route.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=$(1) SDC_FILE=$(abspath $(3)) do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS_ROOT)/$(1)/6_final.gds: $(FLOW_RESULTS_ROOT)/$(1)/6_final.def
+	$(FLOW_MAKE) FLOW_VARIANT=$(1) SDC_FILE=$(abspath $(3)) do-gds
+
+$(FLOW_REPORTS_ROOT)/$(1)/6_final.png: $(FLOW_RESULTS_ROOT)/$(1)/6_final.def $(CURDIR)/flow/routed_picture.tcl $(CURDIR)/flow/mark_spares.py $(M1_ECO)/spares.tcl
+	mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$$< FLOW_IMAGE=$$@ \
+	$(OPENROAD) -no_init -exit $(CURDIR)/flow/routed_picture.tcl
+	$(PYTHON) $(CURDIR)/flow/mark_spares.py $$< $$@ $$@ $(M1_ECO)/spares.tcl
+
+$(eval $(call extract_rules,$(FLOW_REPORTS_ROOT)/$(1),$(FLOW_RESULTS_ROOT)/$(1)/6_final.def))
+endef
+
+$(eval $(call metal_rules,a1,$(FLOW_RESULTS)/6_final.odb,constraints/func.sdc))
+$(eval $(call metal_rules,b1,$(ECO_RESULTS)/6_final.odb,constraints/revb/func.sdc))
+
+# ------------------------------------------------------------
+# Own checks of a metal revision
+# ------------------------------------------------------------
+
+# $(1): variant, $(2): SDC, $(3): simulation folder
+define metal_checks
+	$(MAKE) --no-print-directory sim-scan SIM_DIR=$(3) SCAN_DB=$(FLOW_RESULTS_ROOT)/$(1)/6_final.odb \
+	    SCAN_TB_DIR=$(M1_SRC)/tb SCAN_USED=$(FLOW_REPORTS_ROOT)/$(1)/metal_chain.txt
+	$(MAKE) --no-print-directory sim-xcheck-netlist SIM_DIR=$(3) XCHECK_NETLIST=$(FLOW_RESULTS_ROOT)/$(1)/6_final.v
+	$(MAKE) --no-print-directory flow-clock CLOCK_INPUT=$(FLOW_RESULTS_ROOT)/$(1)/6_final.odb \
+	    CLOCK_SPEF_DIR=$(FLOW_REPORTS_ROOT)/$(1) CLOCK_REPORTS=$(FLOW_REPORTS_ROOT)/$(1) FLOW_SDC=$(2)
+	$(MAKE) --no-print-directory flow-spares SPARES_DB=$(FLOW_RESULTS_ROOT)/$(1)/6_final.odb SPARES_CHANGE=$(M1_ECO)/spares.tcl
+	$(PYTHON) flow/metal_diff.py --liberty $(M1_SLOW_LIB) --old $(FLOW_RESULTS_ROOT)/$(4)/6_final.v --new $(M1_NETLIST) \
+	    --patched $(FLOW_RESULTS_ROOT)/$(1)/6_final.v --const scan_en=0 --const scan_mode=0 \
+	    --rename $$(awk '{print $$1 "=" $$2}' $(FLOW_REPORTS_ROOT)/$(1)/metal_chain.txt)
+endef
+
+signoff-a1-own: metal-a1 $(M1_NETLIST)
+	$(call metal_checks,a1,constraints/func.sdc,build/sims-a1,base)
+
+signoff-b1-own: metal-b1 $(M1_NETLIST)
+	$(call metal_checks,b1,constraints/revb/func.sdc,build/sims-b1,revb)
+	$(MAKE) --no-print-directory eco-budgets ECO_DB=$(FLOW_RESULTS_ROOT)/b1/6_final.odb ECO_REPORTS=$(FLOW_REPORTS_ROOT)/b1
+
+signoff-a1-run: metal-a1 $(M1_NETLIST) m1-src
+	signoff run signoff/defect_detector_a1.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_a1
+
+signoff-b1-run: metal-b1 $(M1_NETLIST) m1-src
+	signoff run signoff/defect_detector_b1.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_b1
