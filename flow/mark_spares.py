@@ -13,7 +13,7 @@ import zlib
 
 MARK = (255, 0, 255, 255)
 FRAME = (255, 255, 0, 255)
-USED = (0, 255, 0, 255)
+USED = (0, 255, 255, 255)
 
 
 def read_def(path):
@@ -114,7 +114,7 @@ def main():
     for cluster, x, y, name in sorted(spares, key=lambda spare: spare[3] in used):
         clusters.setdefault(cluster, []).append((x, y))
         px, py = pixel(x, y)
-        size, colour = (3, USED) if name in used else (1, MARK)
+        size, colour = (4, USED) if name in used else (1, MARK)
         for dx in range(-size, size + 1):
             for dy in range(-size, size + 1):
                 paint(px + dx, py + dy, colour)
