@@ -422,7 +422,8 @@ from the pin, and the bound is 20 ns.
 Full scan uses eight chains. Chains 0 to 6 hold the clk domain's flops,
 914 each, and chain 7 the 123 flops of the reg_clk domain, so that no
 chain crosses a clock domain. The 48 spare scan flip-flops stand outside
-the chains until a metal-only change stitches one in (section 9). ``scan_en`` selects shift, and
+the chains until a metal-only change stitches one in (section 9). In
+metal revisions A1 and B1, chain 4 holds 915 flops (section 10). ``scan_en`` selects shift, and
 ``scan_mode`` bypasses the reset synchronizers and opens the clock
 gates. Both are static, set before the clocks start and held for the
 whole mode, at 0 in ``func`` and 1 in ``shift``. The hand-off SDC of
@@ -518,10 +519,10 @@ chain lengths of section 7.2 are those without them.
 
 The top level asks for a metal-only change with the changed RTL and the
 revision it applies to. The partition makes the change on revision A's
-routed database, as section 10.5 of the specification describes: only
-mcon, met1 to met4 and the vias between them change, every cell keeps
-its place, and met5 with the grid is untouched. Revision B is then made
-again from the changed revision A. The top level receives both
+routed database and again on revision B's, as section 10.5 of the
+specification describes: only mcon, met1 to met4 and the vias between
+them change, every cell keeps its place, and met5 with the grid is
+untouched. The top level receives both
 revisions' views again, with the same abstract, pins and supply
 straps, so that only the GDS of the eight changed layers, the netlist,
 the SPEF and the timing models differ. A change that needs a gate the
@@ -529,7 +530,44 @@ spare mix lacks, more spares than the nearest clusters hold, or a new
 register under scan beyond one spare flip-flop stitched into a chain is
 not metal-only and needs a new layout.
 
-10 Open items
+10 Metal revision 1
+===================
+
+Release 1.2 delivers metal revision 1 of both floorplan revisions:
+revision A1, made on revision A's routed database, and revision B1,
+made on revision B's. Software sees two changes, given in the interface
+specification, sections 2 and 5.
+
+* ``STATUS`` bit 7, ``fifo_full``, reads 1 once the event FIFO has held
+  16 records, the state in which back-pressure has filled it, until
+  software writes 1 to the bit while the FIFO holds fewer. ``rst_n``
+  clears it and ``reg_rst_n`` leaves it.
+* ``REVISION`` at 0x02 reads 1. Releases 1.0 and 1.1 read 0 there. The
+  read crosses to the clk domain like every register but ``ID`` and
+  ``BRIDGE``, so it is not acknowledged while ``rst_n`` is low.
+
+Records, latency, throughput, ports, pins, abstract and supplies stay as
+in release 1.1. The following table gives the mask layers that differ
+between each revision and its metal revision, with the count of changed
+shapes that sign-off's frozen check found on each (run E1).
+
+====================  ==================================================  ==================================================
+Revision pair         Layers that change                                  Layers that stay
+====================  ==================================================  ==================================================
+A to A1               mcon (36), met1 (41), via (34), met2 (35), via2     every layer below mcon, via4, met5
+                      (22), met3 (22), via3 (14), met4 (14)
+B to B1               the same layers and counts                          every layer below mcon, via4, met5
+====================  ==================================================  ==================================================
+
+Both metal revisions use the same 19 spares of the same clusters (c03,
+c18, c19, c20) and reroute the same 39 nets. The new netlist, SPEF and
+GDS follow from ``make metal``. Views and timing models of A1 and B1
+have not been written, so the top level keeps release 1.1's views,
+whose pins, abstract and clock figures are unchanged (A1's ``clk``
+insertion at ss is 3.399 ns with 0.502 ns of skew, as in release
+1.1). Test patterns of revisions A and B do not apply to A1 and B1.
+
+11 Open items
 =============
 
 * The ``sdc`` check of sign-off cannot hold revision B's tighter budgets
@@ -541,8 +579,10 @@ not metal-only and needs a new layout.
   random simulation.
 * The Liberty models at ss are up to 11.6 ps pessimistic on some late
   clock-to-output arcs (section 2.4).
-* No metal-only change has been made, so the procedure of section 9.2
-  and of the specification's section 10.5 has not been run.
+* The occupancy tap of metal revision 1 misses the slew limit at ss
+  (0.995 ns in A1, 1.002 ns in B1, against 0.75 ns), since no spare
+  lies within 120 um of the FIFO's count logic (run E1).
+* The views and timing models of A1 and B1 have not been written.
 * The partition carries no metal fill, so the top level fills around it.
 * Both revisions are delivered until the move of the capture block is
   approved.

@@ -71,6 +71,10 @@ V1    71f37e3     models' late clock-    -         -         -         -        
 R11   9c9dcd4     release 1.1, both      +0.780,   0         +0.122,   27 (adj.)    0      431,784,     ``signoff_r11.rst``
                   revisions, clean       +0.753              +0.120                        431,003
                   clone, --release
+M4    0127ff3     mutants, patched RTL   -         -         -         -            -      -            ``mutants_m4.rst``
+E1    0127ff3     metal rev. A1 and B1,  +0.780,   0         +0.122,   -            -      431,784,     ``metal_e1.rst``
+                  sign-off without DRC   +0.750              +0.120                        431,003
+                  and LVS
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
@@ -102,3 +106,8 @@ slacks come from ``signoff run --only slack,electrical,clocks`` on its
 database, after its whole sign-off run had been stopped in the DRC
 check. SP4's layout is R10's, rebuilt at commit 0d59ae7, whose layout
 scripts are those of 10a70b0.
+
+E1 ran sign-off's function, logic, timing and layout groups on A1 and
+B1, A1's figures first. It reroutes only the change's nets, so no
+overflow is given. M4 ran the mutants of the patched RTL (metal revision
+1) at release 1.1's bars.
