@@ -13,6 +13,7 @@ set until    [expr {[info exists ::env(METAL_UNTIL)] ? $::env(METAL_UNTIL) : 3}]
 set cell_prefix sky130_fd_sc_hd__
 
 set_thread_count $::env(METAL_THREADS)
+source $::env(METAL_ROUTE_HOOK)
 file mkdir $results $reports
 
 set checkpoints [dict create \
@@ -316,8 +317,8 @@ if {$from <= 1 && $until >= 1} {
 
 if {$from <= 2 && $until >= 2} {
     # Antennas are cured by metal bridges alone: a metal-only change may
-    # add no diode
-    detailed_route -bridge_antennas -output_drc $reports/metal_route_drc.rpt -verbose 1
+    # add no diode. The router's own calls come from METAL_ROUTE_HOOK.
+    route_changed_nets $reports/metal_route_drc.rpt
     set antennas [check_antennas -report_file $reports/metal_antennas.log]
     puts "stage 2: $antennas antenna violations"
     write_db [dict get $checkpoints 3]
@@ -332,7 +333,7 @@ if {$from <= 3 && $until >= 3} {
     foreach change [compare_cells $cells_before] {
         lappend breaches "cell $change"
     }
-    detailed_route -check_only -output_drc $reports/metal_final_drc.rpt
+    check_route $reports/metal_final_drc.rpt
     set file [open $reports/metal_final_drc.rpt r]
     set drc_count [regexp -all -line {^violation type:} [read $file]]
     close $file
