@@ -7,7 +7,8 @@ M1_SYNTH_DIR  = $(M1_DIR)/synth
 M1_NETLIST    = $(M1_SYNTH_DIR)/$(TOP).v
 M1_SPARE_MIX  = inv_2 inv_4 buf_2 buf_4 nand2_2 nor2_2 a21oi_2 o21ai_2 xor2_2 mux2_2
 M1_SLOW_LIB   = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
-M1_SCRIPTS   := $(addprefix $(CURDIR)/flow/, metal_change.tcl common.tcl route_layers.tcl tie_padding.tcl)
+M1_SCRIPTS   := $(addprefix $(CURDIR)/flow/, metal_change.tcl common.tcl route_layers.tcl tie_padding.tcl) \
+                $(CURDIR)/tools/metal_route.tcl
 M1_THREADS   ?= 8
 
 .PHONY: m1-synth m1-difference metal metal-a1 metal-b1 \
@@ -60,6 +61,7 @@ $(FLOW_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(2) $(M1_ECO)/change.txt $(M1_SCRIPTS) 
 	rm -f $$@ $(FLOW_RESULTS_ROOT)/$(1)/6_1_fill.sdc
 	METAL_START=$(2) METAL_RESULTS=$(FLOW_RESULTS_ROOT)/$(1) METAL_REPORTS=$(FLOW_REPORTS_ROOT)/$(1) \
 	METAL_SDC=$(abspath $(3)) METAL_CHANGE=$(CURDIR)/$(M1_ECO)/change.txt METAL_THREADS=$(M1_THREADS) \
+	METAL_ROUTE_HOOK=$(CURDIR)/tools/metal_route.tcl \
 	METAL_SLOW_LIBS="$(ECO_SLOW_LIBS)" METAL_FAST_LIBS="$(ECO_FAST_LIBS)" \
 	MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
 	$(LAYPNR) -exit $(CURDIR)/flow/metal_change.tcl > $(FLOW_LOGS_ROOT)/$(1)/6_metal.log 2>&1 \
