@@ -177,7 +177,9 @@ chain 4 and 0 wrong bits on all eight chains, reset from unknown on the
 routed netlist, clock figures within limits at the three corners, the
 spare check with the 19 used spares left out, revision B's budgets on
 B1, and the function check (6,522 of 6,522 registers equal to the
-patched synthesis).
+patched synthesis). The function check was seen to fail on a bad input:
+given revision A's unchanged routed netlist as the patched one, it found
+the three registers different and exited with status 1.
 
 8 Open
 ======
