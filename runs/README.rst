@@ -75,6 +75,13 @@ M4    0127ff3     mutants, patched RTL   -         -         -         -        
 E1    0127ff3     metal rev. A1 and B1,  +0.780,   0         +0.122,   -            -      431,784,     ``metal_e1.rst``
                   sign-off without DRC   +0.750              +0.120                        431,003
                   and LVS
+R12   0127ff3     release 1.2, clean     +0.780,   0         +0.122,   -            0      431,784,     ``signoff_r12.rst``
+                  clone, --release; A    +0.753,             +0.120,                       431,003,
+                  and B pass, A1 fails,  +0.780              +0.122                        431,784
+                  stopped before B1
+D1    0127ff3     B1 DRC, LVS            -         -         -         -            0      -            ``signoff_r12.rst``
+D2    85dd726     A1, B1 frozen, goals,  -         -         -         -            -      -            ``signoff_r12.rst``
+                  --record
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
@@ -111,3 +118,4 @@ E1 ran sign-off's function, logic, timing and layout groups on A1 and
 B1, A1's figures first. It reroutes only the change's nets, so no
 overflow is given. M4 ran the mutants of the patched RTL (metal revision
 1) at release 1.1's bars.
+R12 gives revision A's figures first, then B's, then A1's.

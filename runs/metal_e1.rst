@@ -16,8 +16,8 @@ equal to R11's. The figures below come from commit 0127ff3, with
 ``make metal``, ``make signoff-a1-own`` and ``make signoff-b1-own``, and
 from sign-off runs of ``signoff/defect_detector_a1.toml`` and
 ``signoff/defect_detector_b1.toml`` with ``--only
-function,logic,timing,layout --record``. DRC and LVS of A1 and B1 ran in
-the release run R12 only (``runs/signoff_r12.rst``).
+function,logic,timing,layout --record``. DRC and LVS ran for A1 in the release run R12 and for B1 in run D1
+(``runs/signoff_r12.rst``), and both passed.
 
 2 Difference
 ============
@@ -193,5 +193,5 @@ spare plan: no cluster stands within about 60 um of the FIFO's count
 logic. The item stays in ``signoff/pending``. The function was not
 changed and no cell was added to mend it. tt and ff pass.
 
-DRC and LVS of A1 and B1 were not run in E1. The views and models of
-section 2 of the integration notes were not written for A1 and B1.
+The views and models of section 2 of the integration notes were not
+written for A1 and B1.

@@ -23,6 +23,7 @@ defect_detector_a1,hold_slack_ns,0.121576
 defect_detector_a1,max_delays_ns,71.111
 defect_detector_a1,period_ns,11.111
 defect_detector_a1,power_mw,158.594
+defect_detector_a1,rerouted_nets,42
 defect_detector_a1,setup_slack_ns,0.78043
 defect_detector_a1,synth_cells,23708
 defect_detector_a1,timed_endpoints,37040
@@ -37,6 +38,7 @@ defect_detector_b1,hold_slack_ns,0.120494
 defect_detector_b1,max_delays_ns,71.111
 defect_detector_b1,period_ns,11.111
 defect_detector_b1,power_mw,158.591
+defect_detector_b1,rerouted_nets,42
 defect_detector_b1,setup_slack_ns,0.74979
 defect_detector_b1,synth_cells,23708
 defect_detector_b1,timed_endpoints,37040
