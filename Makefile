@@ -56,13 +56,15 @@ check-place: flow-check flow-constraints
 CHECK_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
              $(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
 
+SDC_DIR ?= constraints
+
 flow-constraints: $(FLOW_RESULTS)/3_3_place_gp.def
 	for mode in func shift; do \
 	    echo "placed design, mode $$mode"; \
-	    FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(CHECK_LIBS)" FLOW_DEF=$< FLOW_SDC=constraints/$$mode.sdc \
-	    openroad -no_init -exit flow/check_constraints.tcl > build/flow/check_constraints_$$mode.log 2>&1 \
-	        || { grep -E '^CHECK|Warning' build/flow/check_constraints_$$mode.log; exit 1; }; \
-	    grep -E '^CHECK|^(unmatched|macros|unconnected)' build/flow/check_constraints_$$mode.log; \
+	    FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(CHECK_LIBS)" FLOW_DEF=$< FLOW_SDC=$(SDC_DIR)/$$mode.sdc \
+	    openroad -no_init -exit flow/check_constraints.tcl > $(FLOW_WORK)/check_constraints_$$mode.log 2>&1 \
+	        || { grep -E '^CHECK|Warning' $(FLOW_WORK)/check_constraints_$$mode.log; exit 1; }; \
+	    grep -E '^CHECK|^(unmatched|macros|unconnected)' $(FLOW_WORK)/check_constraints_$$mode.log; \
 	done
 
 early: $(FLOW_RESULTS)/3_3_place_gp.def
@@ -82,9 +84,10 @@ early: $(FLOW_RESULTS)/3_3_place_gp.def
 ROUTED_SIM_DIR = build/sims-routed
 REVB_SIM_DIR   = build/sims-revb
 
-# The four levels are independent once every database is built. make
-# -j2 -O signoff runs them in two lanes side by side, A then A1 and B
-# then B1, each lane on a core set of its own, which also fixes the
+# The five levels are independent once every database is built. make
+# -j2 -O signoff runs them in two lanes side by side, A, A1 and the
+# 100 MHz grade in one, B and B1 in the other, each lane on a core set
+# of its own, which also fixes the
 # thread counts that the tools take from it. A level's sign-off starts
 # all its checks at once, and its IR drop session alone takes about
 # 9 GiB, so lane B starts a quarter hour after lane A and the heavy
@@ -101,6 +104,7 @@ signoff-build:
 	$(MAKE) --no-print-directory -j1 flow-final
 	$(MAKE) --no-print-directory -j1 eco
 	$(MAKE) --no-print-directory -j1 metal m1-synth m1-src
+	$(MAKE) --no-print-directory -j1 grade-final
 
 # A level's own checks, then its sign-off, which runs even if a check
 # failed. $(1): level, $(2): own checks, $(3): sign-off, $(4): cores
@@ -115,12 +119,14 @@ $(eval $(call signoff_level,a,signoff-own,signoff-run,$(SIGNOFF_CORES_A)))
 $(eval $(call signoff_level,a1,signoff-a1-own,signoff-a1-run,$(SIGNOFF_CORES_A)))
 $(eval $(call signoff_level,b,signoff-revb-own,signoff-revb-run,$(SIGNOFF_CORES_B)))
 $(eval $(call signoff_level,b1,signoff-b1-own,signoff-b1-run,$(SIGNOFF_CORES_B)))
+$(eval $(call signoff_level,100mhz,signoff-100mhz-own,signoff-100mhz-run,$(SIGNOFF_CORES_A)))
 
-# A lane's second level runs even if the first failed
+# A lane's later levels run even if an earlier one failed
 .PHONY: signoff-lane-a signoff-lane-b
 signoff-lane-a: signoff-build
 	$(MAKE) --no-print-directory -j1 signoff-a; first=$$?; \
-	$(MAKE) --no-print-directory -j1 signoff-a1 && exit $$first
+	$(MAKE) --no-print-directory -j1 signoff-a1; second=$$?; \
+	$(MAKE) --no-print-directory -j1 signoff-100mhz && exit $$(( first || second ))
 
 signoff-lane-b: signoff-build
 	sleep $(SIGNOFF_LANE_B_DELAY)
@@ -188,7 +194,17 @@ m1-function: m1-src
 # Continuous integration
 # ------------------------------------------------------------
 
-ci: check-cases model-test function m1-bench place check-place equivalence sim-scan sim-xcheck early
+ci: check-cases model-test function m1-bench place check-place equivalence sim-scan sim-xcheck early ci-grade
+
+# The 100 MHz grade: its bench at 10 ns, and its placement with the
+# floorplan and scan check, equivalence and the early sign-off
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) --no-print-directory grade-bench
+	$(MAKE) --no-print-directory grade-place
+	$(MAKE) --no-print-directory grade-check-place
+	$(MAKE) --no-print-directory grade-equivalence
+	$(MAKE) --no-print-directory grade-early
 
 clean:
 	rm -rf build/*
