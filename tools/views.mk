@@ -3,7 +3,7 @@
 # ------------------------------------------------------------
 
 VIEW_WORK          ?= build/views
-VIEW_REVISIONS     ?= revA revB revA1 revB1
+VIEW_REVISIONS     ?= revA revB revA1 revB1 100mhz
 VIEW_CORNERS        = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES          = func shift
 VIEW_CHECK_CORNERS  = ss_100C_1v60 ff_n40C_1v95
@@ -17,10 +17,12 @@ view_variant.revA   = base
 view_variant.revB   = revb
 view_variant.revA1  = a1
 view_variant.revB1  = b1
+view_variant.100mhz = base
 view_sdc_dir.revA   = constraints
 view_sdc_dir.revB   = constraints/revb
 view_sdc_dir.revA1  = constraints
 view_sdc_dir.revB1  = constraints/revb
+view_sdc_dir.100mhz = constraints/100mhz
 
 # A revision's database is its variant's 6_final.*, and its SPEF the
 # extraction rule's rc_CORNER.spef in the variant's reports. The roots
@@ -29,12 +31,15 @@ view_sdc_dir.revB1  = constraints/revb
 VIEW_FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/defect_detector
 VIEW_FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/defect_detector
 
+# The grade has a flow work folder of its own (tools/grade.mk)
+view_work.100mhz    = $(CURDIR)/build/grade/flow
+
 view_variant  = $(or $(view_variant.$(1)),$(error views: no flow variant for revision $(1)))
-view_results  = $(VIEW_FLOW_RESULTS)/$(call view_variant,$(1))
+view_results  = $(if $(view_work.$(1)),$(view_work.$(1))/results/sky130hd/defect_detector,$(VIEW_FLOW_RESULTS))/$(call view_variant,$(1))
 view_database = $(addprefix $(call view_results,$(1))/6_final.,odb def gds)
 view_sdc      = $(view_sdc_dir.$(1))/$(2).sdc
 view_libs     = $(VIEW_KIT_LIB)/sky130_fd_sc_hd__$(1).lib $(VIEW_SRAM_LIB)
-view_spef_dir = $(VIEW_FLOW_REPORTS)/$(call view_variant,$(1))
+view_spef_dir = $(if $(view_work.$(1)),$(view_work.$(1))/reports/sky130hd/defect_detector,$(VIEW_FLOW_REPORTS))/$(call view_variant,$(1))
 
 # Views of one revision, in $(VIEW_WORK)/REVISION
 view_files = $(addprefix $(VIEW_WORK)/$(1)/, defect_detector.gds defect_detector.lef defect_detector.v \
