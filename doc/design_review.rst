@@ -224,3 +224,42 @@ drop limit of 3% per rail is the specification's, as for revisions A and
 B. The requirements name revisions A and B only; the spare cells and the
 metal revisions come from section 10 of the specification and are not
 asked for by the requirements.
+
+6 Review of the speed grade at 100 MHz
+======================================
+
+The plan of the grade was reviewed against the requirements, the
+grade's limits and the run records of revision A. Four faults were
+shown. The specification, section
+12, was written with each fixed, and the following table gives the test
+or run that covers it. Run G1 is the record of the grade's trial and
+layout (``runs/grade_g1.rst``). No RTL change was made for the grade, so
+no further review was needed.
+
+===  ======================================================  ========  ===========================================  ======================================
+No.  Failing case                                            Severity  Fix                                          Covered by
+===  ======================================================  ========  ===========================================  ======================================
+46   Revision A's worst setup paths lose 1.111 ns at 10.0    High      Setup budget at 10 ns stated, every          run G1 (paths by unit at placement,
+     ns: the noise estimator's +0.780 ns (R10) becomes                 latency kept; paths closed by mapping,       global route and after routing);
+     -0.331 ns and the kernel's multiply chain about                   sizing, placement or logic moved between     the locked bench at 10 ns on the RTL
+     -0.39 ns, no setup budget at 10 ns is given, and no               existing stages (section 12.3)               and on the synthesized and routed
+     stage can be added, since the bench checks the cycle                                                           netlists
+     of every record
+47   Revision A's flow closes its port paths at revision     High      The grade has its own constraints per mode   sign-off's ``sdc`` and ``slack``
+     B's budgets, so at 10 ns ``evt_ready`` would get                  at 10.0 ns with revision A's budgets, its    checks on the grade; the bench's
+     3.57 ns against about 4.04 ns needed, and the SDC and             own flow settings without revision B's       ``pixel_msps`` at 10 ns
+     design file state 11.111 ns                                       margin and its own design file; revision
+                                                                       B at 100 MHz is left out (integration
+                                                                       notes, section 11)
+48   9.155 ns was taken as the memories' minimum period at   Low       The grade rests on the half-cycle read,      sign-off's ``slack`` on the read
+     ss; it is the slack of the minimum-period check                   marked as an estimate on the typical view    capture registers (estimate); run G1
+     against the only view, which is typical                           (section 12.4)                               (2.06 ns at ss)
+49   The limits held the remaining ports at 45% of their     Low       The catch-all budget of the grade is 5.0 ns  sign-off's ``sdc`` check on the grade
+     clock, 4.5 ns at 10 ns, against the 5.0 ns that the               in ``func``
+     scan ports on ``clk`` keep at 90 MHz
+===  ======================================================  ========  ===========================================  ======================================
+
+Also checked and found sound: the port budgets in nanoseconds (5.27 ns
+left to the sample inputs and 4.67 ns to the event bus), clock insertion
+and skew, budgets counted from the mean arrival, hold at ff, IR drop with
+each memory at 6.7 mW, and the bench's figure at 10 ns.

@@ -19,7 +19,8 @@ west edge and tightens the port budgets of the sample stream and the
 event bus (``doc/spec.rst``, section 9). Both revisions are delivered
 until the move of the capture block is approved. The same set of views
 is written for metal revisions A1 and B1, made on revisions A and B
-(section 10).
+(section 10). Release 1.4 adds the speed grade at 100 MHz, a layout of
+its own with revision A's outline and pins (section 11).
 
 2 Views
 =======
@@ -698,8 +699,108 @@ insertion tables by at most 5.4 ps, and the ``reg_clk`` arcs by at most
 below the clock's 11.11 ns. At ss the growth is close to the 174 ps of
 setup slack that A1 loses on the internal path of section 2.3.
 
-11 Open items
-=============
+11 Speed grade at 100 MHz
+=========================
+
+11.1 Views
+----------
+
+The level ``defect_detector_100mhz`` is revision A closed with ``clk``
+at 10.0 ns (``doc/spec.rst``, section 12). Its ports, pin shapes, pin
+order and outline are revision A's, as the frozen table of its sign-off
+configuration holds them against revision A's routed DEF, so the top
+level places it in revision A's slot with the same wiring. Its timing
+views are its own. ``make views-100mhz`` writes them to
+``build/views/100mhz`` from ``build/grade/flow``, with the SDCs of
+``constraints/100mhz/``. The following table gives the checks of
+section 2 on the grade's layout of run G1 (commit 6797390, DEF MD5
+``c59ee03a4a0cef8f663f9c851cc0cbcb``).
+
+========  =====  ==============  ==========  =========
+Level     Mode   Corner          Setup (ns)  Hold (ns)
+========  =====  ==============  ==========  =========
+100 MHz   func   ss_100C_1v60    +0.304      +0.461
+100 MHz   func   ff_n40C_1v95    +3.228      +0.114
+100 MHz   shift  ss_100C_1v60    +13.244     +0.461
+100 MHz   shift  ff_n40C_1v95    +17.482     +0.114
+========  =====  ==============  ==========  =========
+
+Sign-off gave +0.303 ns of setup and +0.114 ns of hold (run G2). The
+Liberty models differ from the timer by at most 4.0 ps at ff, and by
+10.7 to 11.2 ps at ss on three late clock-to-output arcs
+(``evt_valid``, ``evt_data[39]``, ``scan_out[6]``), the pessimism of
+section 2.4. The following table gives the worst port paths of
+``func`` at the grade's budgets of 4.4 ns and 5.0 ns.
+
+==================  ==============  ==============
+Ports               Setup at ss     Hold at ff
+==================  ==============  ==============
+``evt_ready``       +0.304          +0.322
+``evt_data``        +1.481          +0.487
+``evt_valid``       +1.700          +0.841
+``smp_data``        +3.364          +0.169
+==================  ==============  ==============
+
+11.2 Clocks and power
+---------------------
+
+The grade has its own tree, built by revision A's scripts. ``make
+signoff-100mhz-own`` measured the following figures, one corner a
+session, on parasitics extracted as sign-off extracts them.
+
+=========  ==============  ===========  ===========  =====  =================
+Clock      Corner          Insertion    Skew         Sinks  Port registers,
+                           (ns)         (ns)                late (ns)
+=========  ==============  ===========  ===========  =====  =================
+clk        ss_100C_1v60    3.334        0.475        6,460  3.037 to 3.282
+clk        tt_025C_1v80    1.901        0.295        6,460  1.685 to 1.877
+clk        ff_n40C_1v95    1.281        0.199        6,460  1.117 to 1.260
+reg_clk    ss_100C_1v60    3.044        0.063        129    2.981 to 3.044
+reg_clk    tt_025C_1v80    1.739        0.043        129    1.696 to 1.739
+reg_clk    ff_n40C_1v95    1.173        0.032        129    1.141 to 1.173
+=========  ==============  ===========  ===========  =====  =================
+
+The 20 memory clock pins arrive between 2.869 and 3.283 ns at ss. The
+power at tt on the workload is 176.7 mW, against revision A's 158.6 mW
+at 90 MHz, and the IR drop check counts each memory at 6.7 mW.
+
+11.3 Revision B at 100 MHz
+--------------------------
+
+Revision B at 100 MHz is not part of release 1.4. With revision B's
+external delays the budgets at 10 ns leave the following time inside
+the partition at ss, before the 5% derates.
+
+======================================  ==========  =======================================
+Path                                    Outside     Inside
+======================================  ==========  =======================================
+``smp_*`` to the input registers        5.6 ns      10.0 - 5.6 - 0.33 = 4.07 ns
+``evt_valid``, ``evt_data`` out         6.1 ns      10.0 - 6.1 - 0.33 = 3.57 ns
+``evt_ready`` to the FIFO output stage  6.1 ns      10.0 - 6.1 - 0.33 = 3.57 ns
+======================================  ==========  =======================================
+
+On the grade's layout, with the event pins still on the south edge,
+the tighter budgets would leave ``smp_data`` about +2.16 ns,
+``evt_data`` +0.38 ns and ``evt_valid`` +0.60 ns, but ``evt_ready``
+-0.80 ns. Its path takes 3.43 ns from the port through the buffer tree
+of about 70 loads, the read select and the output multiplexer to the
+``sdfrtp_1`` output register, whose setup is 0.63 ns at ss. In revision
+B at 90 MHz the move of the pins to the west edge changed that path by
+about +0.1 ns (section 2.3), which would not close it. Revision B at 100
+MHz would therefore need:
+
+* a layout of the grade closed at revision B's budgets, as revision A's
+  is at 90 MHz, with the FIFO output stage and its ``evt_ready`` tree
+  placed for the west-edge pins;
+* about 0.8 ns taken out of the ``evt_ready`` path, by sizing the tree
+  and the output registers, or by an RTL change within the same stage
+  that leaves ``evt_ready`` only a final select in front of the output
+  register, which would need its own review and bench runs;
+* its own ECO on that layout, sign-off configuration with revision B's
+  budgets at 10 ns and frozen table, as in section 8.
+
+12 Open items
+============
 
 * The ``sdc`` check of sign-off cannot hold revision B's tighter budgets
   (section 8.2); ``make eco-budgets`` stands in.
@@ -714,6 +815,9 @@ setup slack that A1 loses on the internal path of section 2.3.
   (0.810 ns in A1, 0.814 ns in B1, against 0.75 ns), since no spare
   input lies within 119 um of route of the FIFO's count logic (run E2;
   specification, section 10.7).
+* The Liberty models of the 100 MHz grade miss the same bound at ss
+  by 11.2 ps on three arcs (section 11.1).
+* Revision B at 100 MHz is not built (section 11.3).
 * The partition carries no metal fill, so the top level fills around it.
 * Both revisions are delivered until the move of the capture block is
   approved.

@@ -49,9 +49,10 @@ planned size is about 24,000 cells with every unit at full function. The
 netlist is not padded to reach the first estimate, and the synthesized
 count is now 23,680 cells after later RTL changes.
 
-This specification covers releases 1.0 and 1.1 and metal revision 1
-(release 1.2). Section 11 gives metal revision 1, and the other sections
-name it where it differs.
+This specification covers releases 1.0 and 1.1, metal revision 1
+(release 1.2) and the speed grade at 100 MHz (release 1.4). Section 11
+gives metal revision 1 and section 12 the speed grade, and the other
+sections name them where they differ.
 
 2 Signal processing
 ===================
@@ -979,4 +980,132 @@ Scan shift                      all eight chains flushed, the chain that grew
 Reset from unknown              no unknown control output
 Spare check                     passes with the used spares left out and each
                                 retired gate's inputs tied (section 10.6)
+==============================  ================================================
+
+12 Speed grade at 100 MHz
+=========================
+
+12.1 Purpose
+------------
+
+The level ``defect_detector_100mhz`` (release 1.4) is revision A closed
+with ``clk`` at 10.0 ns, for 100 Mpixel/s. Its RTL, function, modes,
+clock and port names, pin placement and pin order, outline and eight scan
+chains are revision A's, and every latency of section 2.7 is kept, so
+each record leaves in the same cycle as in revision A. ``reg_clk`` and
+scan shift stay at 25 MHz. Inside the outline the grade has a layout of
+its own, from its own synthesis at 10 ns, with revision A's floorplan,
+grid, pin and scan scripts and a spare-cell plan of the same kind
+(section 10). Revisions A, B, A1 and B1 are not changed by it.
+
+12.2 Clocks
+-----------
+
+The following table gives the clocks of the grade. Uncertainty is 0.33
+ns for setup and 0.05 ns for hold on every clock in both modes.
+
+===========  ==============  ===============  ===============================
+Clock        Period (func)   Period (shift)   Domain
+===========  ==============  ===============  ===============================
+``clk``      10.0 ns         40 ns            datapath, memories, config
+``reg_clk``  40 ns           40 ns            register-port side of bridge
+===========  ==============  ===============  ===============================
+
+Insertion delay must stay within 3.5 ns and skew within 0.6 ns for both
+clocks at every corner, and the registers at the ports within 0.5 ns of
+each other, as in section 8.
+
+12.3 Budgets
+------------
+
+The external delays are revision A's in nanoseconds, since the top
+level's wires and capture block do not become faster with the clock. The
+following table derives what is left inside the partition at ss, before
+the 5% derates. Budgets count from the mean clock arrival at the port
+registers, as in section 9.1.
+
+======================================  ==========  =======================================
+Path                                    Outside     Inside
+======================================  ==========  =======================================
+Register to register, ``clk``           -           10.0 - 0.33 = 9.67 ns
+``smp_*`` to the input registers        4.4 ns      10.0 - 4.4 - 0.33 = 5.27 ns
+``evt_valid``, ``evt_data`` out         5.0 ns      10.0 - 5.0 - 0.33 = 4.67 ns
+``evt_ready`` to the FIFO output stage  5.0 ns      10.0 - 5.0 - 0.33 = 4.67 ns
+``scan_in``, ``scan_out`` 0 to 6, func  5.0 ns      10.0 - 5.0 - 0.33 = 4.67 ns
+``reg_*`` and chain 7, ``reg_clk``      18 ns       40 - 18 - 0.33 = 21.67 ns
+Memory read, falling edge to capture    -           5.0 - 0.33 = 4.67 ns
+``scan_*`` in ``shift``                 18 ns       40 - 18 - 0.33 = 21.67 ns
+======================================  ==========  =======================================
+
+The crossings between ``clk`` and ``reg_clk`` are bounded to one
+``clk`` period, now 10.0 ns, with no hold check. A handshake level spends
+at least two cycles of the capturing clock (20 ns or more) in its
+synchronizer before the bus that it qualifies is read, so the bound keeps
+the bus settled with margin. The paths from ``rst_n`` and ``reg_rst_n``,
+and in the layout flow those from ``scan_mode`` and ``scan_en``, have the
+same 10.0 ns bound. The ``shift`` constraints are revision A's.
+
+Revision A's layout closes its port paths at revision B's budgets (5.6
+ns and 6.1 ns, section 6.3). At 10 ns that margin would leave
+``evt_ready`` 10.0 - 6.1 - 0.33 = 3.57 ns against about 4.04 ns that the
+path takes, so the grade is closed at its own budgets above.
+
+12.4 Memory read
+----------------
+
+The memory read keeps half a cycle, now 5.0 ns, from the falling edge at
+the memory to its capture register. The memories have only a typical
+view, whose clock-to-output of 0.38 to 0.53 ns becomes about 0.58 ns
+with the 10% derate of a typical-only view. Every figure of a path into
+or out of a memory is therefore an estimate. On the grade's routed layout
+the worst read path has 2.06 ns of slack at ss (run G1, an estimate on
+the typical view), against 2.55 ns in revision A at 11.111 ns.
+
+12.5 Layout
+-----------
+
+The grade is synthesized with the 10.0 ns clock and laid out by
+revision A's scripts, with its own constraints and two settings of its
+own: its port paths are closed at its own budgets, and the floorplan
+check holds its placed cell area to its own synthesis. The outline,
+macro places, grid, pins, scan chains and spare clusters are revision
+A's. Run G1 read the worst paths by unit at each stage: before the
+placer's repair the event FIFO's ``evt_ready`` paths missed by 0.52 ns,
+and the repair after the clock tree closed every unit. The worst setup
+path of the routed grade is ``evt_ready`` to the FIFO output register,
+within its 5.0 ns budget. No RTL change, useful skew or ECO stage was
+needed.
+
+12.6 Sign-off
+-------------
+
+The grade is signed off by its own configuration at the following
+targets.
+
+==============================  ================================================
+Target                          Limit
+==============================  ================================================
+Setup and hold                  met in ``func`` and ``shift`` at ss, tt and ff,
+                                on extracted parasitics with 5% OCV
+Port budgets                    those of section 12.3
+Clock insertion and skew        3.5 ns and 0.6 ns for ``clk`` and ``reg_clk``
+                                at every corner; port registers within 0.5 ns
+Throughput                      ``pixel_msps`` of 100 or more at
+                                ``+period_ns=10``
+Outline and pins                revision A's, by the frozen table of the
+                                configuration
+Starting utilization, die       45% over the L; die area 8.63 mm2 at most
+Static IR drop                  within 3% per rail, each memory at 6.7 mW
+                                (6 mW at 90 MHz, scaled to 100 MHz)
+DRC, LVS, antennas              clean
+Equivalence                     routed netlist equal to the grade's synthesis,
+                                which is equal to the RTL
+Gate-level bench                the locked bench on the synthesized and routed
+                                netlists
+Scan shift, reset, spares       all eight chains flushed; no unknown control
+                                output after reset; spare check passes
+Cells                           48,000 at most, reported against revision A's
+                                23,680
+Power                           at tt on the workload, reported against
+                                revision A's 158.6 mW
 ==============================  ================================================
