@@ -95,6 +95,12 @@ R14   988e550     release 1.3, clean     +0.780,   0         +0.122,   -        
                   and B pass, A1 and B1  +0.606,             +0.122,                       431,784,
                   fail on the open slew  +0.608              +0.120                        431,003
                   item
+G0    trial       global route, rev. A   +0.41     0         -         17 (adj.)    -      -            ``grade_g1.rst``
+                  netlist at 10 ns
+G1    6797390     GDS, 100 MHz grade     +0.30     0         -         27 (adj.)    0      -            ``grade_g1.rst``
+                  (global route WNS)
+G2    38a0625     grade sign-off,        +0.303    0         +0.114    27 (adj.)    0      433,164      ``grade_g2.rst``
+                  --record
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
@@ -117,6 +123,11 @@ count. T1 ran on a scratch copy of the layout scripts before they were
 committed, so it carries no commit. The area of R1 to R11 and B4 is sign-off's
 cell area of the routed design. R2, R6, R7, R8 and R11 to R14 are ``make signoff`` on a fresh clone, and R8
 and R11 give revision A's figures first and revision B's second.
+
+G0 to G2 are the 100 MHz grade at a ``clk`` period of 10.0 ns. G0 ran
+the grade's flow on revision A's netlist in a scratch work folder, so
+it carries no commit. G0's and G1's slacks are the router's estimate at
+global route with the built tree; G2's are sign-off's.
 
 X1 timed release 1.0's layouts (R7's and B3's databases) with ``make
 views-check`` after the extraction fix; its slacks are that check's,
