@@ -1047,8 +1047,9 @@ same 10.0 ns bound. The ``shift`` constraints are revision A's.
 
 Revision A's layout closes its port paths at revision B's budgets (5.6
 ns and 6.1 ns, section 6.3). At 10 ns that margin would leave
-``evt_ready`` 10.0 - 6.1 - 0.33 = 3.57 ns against about 4.04 ns that the
-path takes, so the grade is closed at its own budgets above.
+``evt_ready`` 10.0 - 6.1 - 0.33 = 3.57 ns, while on the grade's layout
+its path takes 3.43 ns to the output register and 0.63 ns of setup at ss
+(run G1), so the grade is closed at its own budgets above.
 
 12.4 Memory read
 ----------------

@@ -104,6 +104,20 @@ floorplan check's area setting was added to the grade's flow settings,
 and by ``make grade-final`` after the constraints' comments were
 edited, which started a new synthesis.
 
+The first own checks on G1 failed one item of the floorplan check:
+
+.. code-block:: text
+
+   FAIL  placed cell area 1.40 times CELL_AREA_UM2 (308781), within 0.95 1.40
+
+The check holds the placed cell area to the synthesized area that
+sizes the outline, so that a setting left behind by a new synthesis
+shows. The grade had inherited revision A's 308,781 um2 while its own
+synthesis at 10 ns gives 311,709 um2. The grade's flow settings now
+give that figure after the outline is computed from revision A's, so
+the outline stays revision A's and the check compares with the grade's
+own synthesis (1.39 times). Every other own check passed.
+
 The first whole sign-off of G1 (before the configuration had its frozen
 table) passed 29 checks and failed only ``record``, since
 ``runs/signoff.csv`` had no rows for the grade yet. Its figures equal
