@@ -800,7 +800,7 @@ MHz would therefore need:
   budgets at 10 ns and frozen table, as in section 8.
 
 12 Open items
-============
+=============
 
 * The ``sdc`` check of sign-off cannot hold revision B's tighter budgets
   (section 8.2); ``make eco-budgets`` stands in.
