@@ -1013,7 +1013,7 @@ Clock        Period (func)   Period (shift)   Domain
 
 Insertion delay must stay within 3.5 ns and skew within 0.6 ns for both
 clocks at every corner, and the registers at the ports within 0.5 ns of
-each other, as in section 8.
+their mean arrival, as in section 8.
 
 12.3 Budgets
 ------------
@@ -1071,8 +1071,9 @@ own: its port paths are closed at its own budgets, and the floorplan
 check holds its placed cell area to its own synthesis. The outline,
 macro places, grid, pins, scan chains and spare clusters are revision
 A's. Run G1 read the worst paths by unit at each stage: before the
-placer's repair the event FIFO's ``evt_ready`` paths missed by 0.52 ns,
-and the repair after the clock tree closed every unit. The worst setup
+placer's repair the event FIFO's ``evt_ready`` paths missed by 0.52 ns
+and one register bridge path by 0.21 ns, and the repair after the clock
+tree closed every unit. The worst setup
 path of the routed grade is ``evt_ready`` to the FIFO output register,
 within its 5.0 ns budget. No RTL change, useful skew or ECO stage was
 needed.
