@@ -68,10 +68,11 @@ grade-function:
 # Worst setup paths by unit
 # ------------------------------------------------------------
 
-# GRADE_STAGE names a saved database of the grade; parasitics follow the
-# stage: placement estimate before the tree, global routes after it
-GRADE_STAGE ?= 5_1_grt
-GRADE_PARASITICS = $(if $(filter 2_% 3_%,$(GRADE_STAGE)),placement,global_routing)
+# GRADE_STAGE names a saved database of the grade. Parasitics follow the
+# stage, placement estimate before global route and global routes after
+# it; a SPEF file may be given instead.
+GRADE_STAGE      ?= 5_1_grt
+GRADE_PARASITICS ?= $(if $(filter 2_% 3_% 4_%,$(GRADE_STAGE)),placement,global_routing)
 
 grade-paths:
 	FLOW_DB=$(GRADE_RESULTS)/$(GRADE_STAGE).odb \
