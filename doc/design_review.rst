@@ -244,13 +244,13 @@ No.  Failing case                                            Severity  Fix      
      -0.331 ns and the kernel's multiply chain about                   sizing, placement or logic moved between     the locked bench at 10 ns on the RTL
      -0.39 ns, no setup budget at 10 ns is given, and no               existing stages (section 12.3)               and on the synthesized and routed
      stage can be added, since the bench checks the cycle                                                           netlists
-     of every record
+     of every record (kernel figure from run P1)
 47   Revision A's flow closes its port paths at revision     High      The grade has its own constraints per mode   sign-off's ``sdc`` and ``slack``
      B's budgets, so at 10 ns ``evt_ready`` would get                  at 10.0 ns with revision A's budgets, its    checks on the grade; the bench's
      3.57 ns against about 4.04 ns needed, and the SDC and             own flow settings without revision B's       ``pixel_msps`` at 10 ns
      design file state 11.111 ns                                       margin and its own design file; revision
                                                                        B at 100 MHz is left out (integration
-                                                                       notes, section 11)
+                                                                       notes, section 11.3)
 48   9.155 ns was taken as the memories' minimum period at   Low       The grade rests on the half-cycle read,      sign-off's ``slack`` on the read
      ss; it is the slack of the minimum-period check                   marked as an estimate on the typical view    capture registers (estimate); run G1
      against the only view, which is typical                           (section 12.4)                               (2.06 ns at ss)

@@ -713,8 +713,9 @@ level places it in revision A's slot with the same wiring. Its timing
 views are its own. ``make views-100mhz`` writes them to
 ``build/views/100mhz`` from ``build/grade/flow``, with the SDCs of
 ``constraints/100mhz/``. The following table gives the checks of
-section 2 on the grade's layout of run G1 (commit 6797390, DEF MD5
-``c59ee03a4a0cef8f663f9c851cc0cbcb``).
+section 2 on the database that run G2 signed off (DEF MD5
+``c59ee03a4a0cef8f663f9c851cc0cbcb``), with the scripts of commit
+38a0625.
 
 ========  =====  ==============  ==========  =========
 Level     Mode   Corner          Setup (ns)  Hold (ns)
@@ -784,7 +785,8 @@ the tighter budgets would leave ``smp_data`` about +2.16 ns,
 ``evt_data`` +0.38 ns and ``evt_valid`` +0.60 ns, but ``evt_ready``
 -0.80 ns. Its path takes 3.43 ns from the port through the buffer tree
 of about 70 loads, the read select and the output multiplexer to the
-``sdfrtp_1`` output register, whose setup is 0.63 ns at ss. In revision
+``sdfrtp_1`` output register, whose setup is 0.63 ns at ss, and that
+register's clock arrives 0.31 ns before the mean (run G1). In revision
 B at 90 MHz the move of the pins to the west edge changed that path by
 about +0.1 ns (section 2.3), which would not close it. Revision B at 100
 MHz would therefore need:
@@ -810,13 +812,15 @@ MHz would therefore need:
   netlist, and its ``rtl`` check rests 918 of 20,251 compare points on
   random simulation.
 * The Liberty models at ss are up to 11.6 ps pessimistic on some late
-  clock-to-output arcs (section 2.4), in all four revisions.
+  clock-to-output arcs (section 2.4), in all four revisions and in the
+  100 MHz grade.
 * The occupancy tap of metal revision 1 misses the slew limit at ss
   (0.810 ns in A1, 0.814 ns in B1, against 0.75 ns), since no spare
   input lies within 119 um of route of the FIFO's count logic (run E2;
   specification, section 10.7).
-* The Liberty models of the 100 MHz grade miss the same bound at ss
-  by 11.2 ps on three arcs (section 11.1).
+* The Liberty models of the 100 MHz grade lie up to 11.2 ps above the
+  timer at ss on three arcs, against the same 10 ps bound (section
+  11.1).
 * Revision B at 100 MHz is not built (section 11.3).
 * The partition carries no metal fill, so the top level fills around it.
 * Both revisions are delivered until the move of the capture block is

@@ -991,12 +991,12 @@ Spare check                     passes with the used spares left out and each
 The level ``defect_detector_100mhz`` (release 1.4) is revision A closed
 with ``clk`` at 10.0 ns, for 100 Mpixel/s. Its RTL, function, modes,
 clock and port names, pin placement and pin order, outline and eight scan
-chains are revision A's, and every latency of section 2.7 is kept, so
-each record leaves in the same cycle as in revision A. ``reg_clk`` and
-scan shift stay at 25 MHz. Inside the outline the grade has a layout of
-its own, from its own synthesis at 10 ns, with revision A's floorplan,
-grid, pin and scan scripts and a spare-cell plan of the same kind
-(section 10). Revisions A, B, A1 and B1 are not changed by it.
+chains are revision A's. The latencies of section 2.7 are kept, and each
+record leaves in the same cycle as in revision A. ``reg_clk`` and scan
+shift stay at 25 MHz. Inside the outline the grade has a separate layout,
+synthesized at 10 ns and placed by revision A's floorplan, grid, pin and
+scan scripts, with a spare-cell plan of the same kind (section 10).
+Revisions A, B, A1 and B1 are not changed by it.
 
 12.2 Clocks
 -----------
@@ -1047,9 +1047,11 @@ same 10.0 ns bound. The ``shift`` constraints are revision A's.
 
 Revision A's layout closes its port paths at revision B's budgets (5.6
 ns and 6.1 ns, section 6.3). At 10 ns that margin would leave
-``evt_ready`` 10.0 - 6.1 - 0.33 = 3.57 ns, while on the grade's layout
-its path takes 3.43 ns to the output register and 0.63 ns of setup at ss
-(run G1), so the grade is closed at its own budgets above.
+``evt_ready`` 10.0 - 6.1 - 0.33 = 3.57 ns. On the grade's layout the
+path needs 4.37 ns at ss: 3.43 ns from the port to the output register,
+0.63 ns of setup, and 0.31 ns by which that register's clock arrives
+before the mean (run G1). The grade is therefore closed at the budgets
+above, where it has +0.303 ns, and would miss revision B's by 0.80 ns.
 
 12.4 Memory read
 ----------------
@@ -1096,7 +1098,8 @@ Throughput                      ``pixel_msps`` of 100 or more at
                                 ``+period_ns=10``
 Outline and pins                revision A's, by the frozen table of the
                                 configuration
-Starting utilization, die       45% over the L; die area 8.63 mm2 at most
+Starting utilization            45% over the L
+Die area                        8.63 mm2 at most
 Static IR drop                  within 3% per rail, each memory at 6.7 mW
                                 (6 mW at 90 MHz, scaled to 100 MHz)
 DRC, LVS, antennas              clean

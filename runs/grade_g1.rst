@@ -48,13 +48,14 @@ threshold           +1.136      +0.278      +0.589      +0.369      +0.617      
 event_fifo          +1.676      -0.047      +0.412      -0.517      +0.376      +0.266
 config_regs         +1.958      -1.955      +1.171      +1.154      +1.763      +1.940
 reg_bridge          +1.995      -6.903      +0.877      -0.208      +1.047      +1.438
-memory inputs       +4.876      +4.679      +4.681      +4.181      +5.575      +5.639
+memories (inputs)   +4.876      +4.679      +4.681      +4.181      +5.575      +5.639
 outputs             +1.924      +0.585      +0.810      +0.537      +0.966      +1.080
 memory reads        +2.554      -           -           -           -           +2.064
 ==================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The routed columns are timed on parasitics extracted as sign-off
-extracts them at maximum RC (``rc_ss_100C_1v60.spef``). For R10 the
+extracts them at maximum RC (``rc_ss_100C_1v60.spef``, given as
+``GRADE_PARASITICS``). For R10 the
 script gives the +0.780 ns of its sign-off on the noise estimator. For
 G1 it gives +0.266 ns on the event FIFO, where sign-off gives +0.303 ns
 on the same path (section 3).
@@ -96,8 +97,8 @@ buffers (1,200 against 1,445).
 =====================
 
 G1 went to GDS in about 6 minutes. The global router ended with 27
-tracks over its adjusted capacity on 24 edges, all with free tracks,
-and detailed routing had no violation. The flow's final report gave
+tracks over its adjusted capacity on 24 edges, all with free tracks
+(G0: 17 on 17 edges), and detailed routing had no violation. The flow's final report gave
 +0.26 ns. The same DEF (MD5 ``c59ee03a4a0cef8f663f9c851cc0cbcb``) was
 built three times: by the first run, in a second work folder after the
 floorplan check's area setting was added to the grade's flow settings,
@@ -138,9 +139,12 @@ output register:
                         0.3030   slack (MET)
 
 The path takes 3.43 ns from the port through the ``evt_ready`` buffer
-tree, the read select and the output multiplexer. With revision B's 6.1
-ns budget the same path would have -0.797 ns, which is why the grade is
-not closed at revision B's budgets (integration notes, section 11).
+tree, the read select and the output multiplexer, the register's setup
+0.63 ns, and its clock arrives 0.31 ns before the reference, 4.37 ns in
+all against 4.67 ns. With revision B's 6.1 ns budget the same path would
+have -0.797 ns. The review of the grade's plan had estimated -0.47 ns
+from revision A's layout (finding 47). The grade is therefore not closed
+at revision B's budgets (integration notes, section 11.3).
 
 4 Before and after
 ==================
@@ -156,8 +160,8 @@ Worst setup path               noise estimator     ``evt_ready`` to
                                                    ``evt_data[49]``
 Hold, worst, ff (sign-off)     +0.122 ns           +0.114 ns
 Synthesized cells              23,680              24,626
-Cell area, routed              431,784 um2         433,160 um2
-Global route overflow          27 on 25 edges      27 on 24 edges
+Cell area, routed              431,784 um2         433,164 um2
+Global route overflow          27 (runs table)     27 on 24 edges
 clk insertion, skew, ss        3.399, 0.507 ns     3.334, 0.475 ns
 Power, workload, tt            158.6 mW            176.7 mW
 Pixel rate                     90.001 Mpixel/s     100 Mpixel/s

@@ -82,8 +82,9 @@ Among the other checks:
 * clock figures (integration notes, section 11.2): ``clk`` 3.334 ns
   and 0.475 ns at ss, 1.901 and 0.295 ns at tt, 1.281 and 0.199 ns at
   ff; ``reg_clk`` 3.044 and 0.063 ns at ss;
-* floorplan check, all items, with the placed cell area against the
-  grade's own synthesis;
+* floorplan check, all items, with starting utilization 45.0% over
+  the L from the grade's synthesis and 46.7% routed, and the placed cell
+  area 1.39 times the synthesized area;
 * spare check, 490 spares in 26 clusters;
 * ``equivalence-synth``: the grade's synthesized netlist equal to the
   RTL (exit 0, 7 s).
