@@ -101,6 +101,11 @@ G1    6797390     GDS, 100 MHz grade     +0.30     0         -         27 (adj.)
                   (global route WNS)
 G2    38a0625     grade sign-off,        +0.303    0         +0.114    27 (adj.)    0      433,164      ``grade_g2.rst``
                   --record
+R15   466432d     release 1.4, clean     +0.780,   0         +0.122,   -            0      431,784,     ``signoff_r15.rst``
+                  clone, --release; A,   +0.753,             +0.120,                       431,003,
+                  B and the grade pass,  +0.606,             +0.122,                       431,784,
+                  A1 and B1 fail on the  +0.608,             +0.120,                       431,003,
+                  open slew item         +0.303              +0.114                        433,164
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
@@ -121,8 +126,9 @@ there is the global router's count of tracks over its adjusted capacity,
 with free tracks on every such edge, and DRC is the sign-off deck's
 count. T1 ran on a scratch copy of the layout scripts before they were
 committed, so it carries no commit. The area of R1 to R11 and B4 is sign-off's
-cell area of the routed design. R2, R6, R7, R8 and R11 to R14 are ``make signoff`` on a fresh clone, and R8
-and R11 give revision A's figures first and revision B's second.
+cell area of the routed design. R2, R6, R7, R8 and R11 to R15 are ``make signoff`` on a fresh clone, and R8
+and R11 give revision A's figures first and revision B's second. R14
+gives A, B, A1 and B1 in that order, and R15 the grade after them.
 
 G0 to G2 are the 100 MHz grade at a ``clk`` period of 10.0 ns. G0 ran
 the grade's flow on revision A's netlist in a scratch work folder, so
