@@ -58,8 +58,8 @@ B1        ``SIGNOFF FAIL``, 30 passed;    +0.608165       +0.120494       1,359 
 100 MHz   ``SIGNOFF PASS``, 31 passed     +0.302989       +0.113873       1,359   758
 ========  ==============================  ==============  ==============  ======  ======
 
-Each level passed one check more than in R14, the ``lock`` check, which
-was not applicable there. A1 and B1 fail only on the slew item of the
+A, B, A1 and B1 each passed one check more than in R14, the ``lock``
+check, which was not applicable there. A1 and B1 fail only on the slew item of the
 occupancy tap, which is open in ``signoff/pending`` and which
 ``--release`` does not allow. The grade's ``record`` check found every
 figure equal to run G2's. The excerpt below is from the run's log, with
