@@ -57,3 +57,44 @@ views-models-probe: $(call view_files,$(PROBE_REVISION)) flow/models_probe.tcl f
 	$(PYTHON_EXE) flow/models_compare.py $(PROBE_DIR)/defect_detector_$(PROBE_CORNER).lib \
 	    $(PROBE_DIR)/probe_$(PROBE_CORNER).lib $(PROBE_DIR)/open_$(PROBE_CORNER).lib \
 	    $(PROBE_DIR)/probe_$(PROBE_CORNER).log $(PROBE_PORTS)
+
+# ------------------------------------------------------------
+# Models from the model SDC with one constraint left out
+# ------------------------------------------------------------
+
+# The model of one revision and corner written again with the model SDC
+# as it is, and with one kind of constraint or the SPEF left out at a
+# time (flow/models_variant.tcl); then each model's late less early
+# clock-to-output at the first table point (flow/models_offsets.py).
+VARIANT_REVISION ?= 100mhz
+VARIANT_CORNER   ?= ss_100C_1v60
+VARIANT_DIR       = $(VIEW_WORK)/$(VARIANT_REVISION)/variants
+VARIANT_NAMES     = as_written no_uncertainty no_exceptions no_max_transition no_case_analysis \
+                    no_load ideal_clocks no_spef ideal_clocks_no_spef
+variant_drop.as_written        =
+variant_drop.no_uncertainty    = ^set_clock_uncertainty
+variant_drop.no_exceptions     = ^set_max_delay|^set_false_path
+variant_drop.no_max_transition = ^set_max_transition
+variant_drop.no_case_analysis  = ^set_case_analysis
+variant_drop.no_load           = ^set_load
+variant_drop.ideal_clocks      = ^set_propagated_clock
+variant_drop.no_spef           =
+variant_drop.ideal_clocks_no_spef = ^set_propagated_clock
+variant_spef = $(if $(filter %no_spef,$(1)),,$(VIEW_WORK)/$(VARIANT_REVISION)/defect_detector_$(VARIANT_CORNER).spef)
+
+.PHONY: views-models-variants
+views-models-variants: $(foreach name,$(VARIANT_NAMES),$(VARIANT_DIR)/$(name).lib) flow/models_offsets.py
+	$(PYTHON_EXE) flow/models_offsets.py view=$(VIEW_WORK)/$(VARIANT_REVISION)/defect_detector_$(VARIANT_CORNER).lib \
+	    $(foreach name,$(VARIANT_NAMES),$(name)=$(VARIANT_DIR)/$(name).lib) > $(VARIANT_DIR)/offsets.log; \
+	status=$$?; cat $(VARIANT_DIR)/offsets.log; exit $$status
+
+$(VARIANT_DIR)/%.lib: $(call view_files,$(VARIANT_REVISION)) flow/models_variant.tcl
+	@mkdir -p $(@D)
+	$(if $(variant_drop.$*),grep -Ev '$(variant_drop.$*)',cat) $(VIEW_WORK)/$(VARIANT_REVISION)/model_$(VARIANT_CORNER).sdc > $(@D)/$*.sdc
+	@dropped=$$(( $$(wc -l < $(VIEW_WORK)/$(VARIANT_REVISION)/model_$(VARIANT_CORNER).sdc) - $$(wc -l < $(@D)/$*.sdc) )); \
+	echo "$*: $$dropped lines of the model SDC left out"; \
+	if [ -n "$(variant_drop.$*)" ] && [ $$dropped -eq 0 ]; then echo "$*: nothing left out"; exit 1; fi
+	FLOW_DB=$(call view_results,$(VARIANT_REVISION))/6_final.odb VIEW_LIBS="$(call view_libs,$(VARIANT_CORNER))" \
+	VIEW_SDC=$(@D)/$*.sdc VIEW_SPEF=$(call variant_spef,$*) VIEW_MODEL=$@ \
+	$(LAYPNR) -exit flow/models_variant.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -n 20 $(@D)/$*.log; exit 1; }
