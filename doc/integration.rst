@@ -250,8 +250,12 @@ tables. Run V1 (``make views-models-probe``, ``runs/models_v1.rst``)
 found it to be a constant added to the whole late table of each such
 arc, 9.1 to 11.2 ps on the ``clk`` outputs probed, at every clock slew
 and load, with or without derates, while the writer's early tables and
-the timer's late and early arrivals agree. Why the writer adds it was
-not found. The open timer's model matches the timer there within
+the timer's late and early arrivals agree. Run V2 (``make
+views-models-variants``, ``runs/models_v2.rst``) wrote the grade's ss
+model again with one kind of constraint left out at a time: none of
+them changed the offset, while ideal clocks cut the largest from 10.91
+to 2.80 ps and ideal clocks without parasitics to 1.56 ps. Why the
+writer adds it was not found. The open timer's model matches the timer there within
 1.2 ps but has scalar setup and hold values and no clock-slew axis, so
 it was not taken. The models are pessimistic for setup at the top by
 at most that excess and do not change hold. The check was seen to fail

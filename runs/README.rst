@@ -106,6 +106,8 @@ R15   466432d     release 1.4, clean     +0.780,   0         +0.122,   -        
                   B and the grade pass,  +0.606,             +0.122,                       431,784,
                   A1 and B1 fail on the  +0.608,             +0.120,                       431,003,
                   open slew item         +0.303              +0.114                        433,164
+V2    fb3e20a     grade's models, one    -         -         -         -            -      -            ``models_v2.rst``
+                  constraint left out
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
