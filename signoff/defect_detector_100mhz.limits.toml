@@ -53,8 +53,14 @@ modes     = ["func"]
 input_ns  = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 
-# Other ports (scan chains 0 to 6 on clk, chain 7 on reg_clk) at
-# revision A's 5.0 ns on clk
+# Scan chain 7, on reg_clk
+[[timing.port]]
+name      = ["scan_in[7]", "scan_out[7]"]
+modes     = ["func"]
+input_ns  = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+# Other ports (scan chains 0 to 6 on clk) at revision A's 5.0 ns
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
