@@ -8,6 +8,7 @@
 
 export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/place_hooks.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/tie_padding.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/register_reach.tcl
 
 # ------------------------------------------------------------
 # Clock tree

@@ -6,10 +6,6 @@
 # grade's netlist and constraints passed in by make
 include $(dir $(DESIGN_CONFIG))config.mk
 
-# Port paths are closed at the grade's own budgets, which its SDC
-# states; revision B's margin would cost 0.47 ns on evt_ready at 10 ns
-export PORT_BUDGETS_REVB             = 0
-
 # The outline above is revision A's, sized from revision A's synthesized
 # cell area. The floorplan check holds the placed cell area to the
 # grade's own synthesis at 10 ns (build/grade/synth/counts.txt).

@@ -72,3 +72,20 @@ puts [format "  %-16s %8.3f  %s" "memory reads" [get_property $path slack] [get_
 
 report_checks -path_delay max -group_path_count 1 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3
+
+# ------------------------------------------------------------
+# Event bus
+# ------------------------------------------------------------
+
+set event_inputs [get_ports evt_ready]
+
+puts "event paths"
+foreach {label pins} [list evt_ready $event_inputs evt_valid [get_ports evt_valid] evt_data [get_ports {evt_data[*]}]] {
+    set direction [expr {$label eq "evt_ready" ? "-from" : "-to"}]
+    set path [lindex [find_timing_paths $direction $pins -path_delay max -group_path_count 1] 0]
+    puts [format "  %-16s %8.3f  %s" $label [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+}
+
+report_checks -from $event_inputs -path_delay max -group_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3

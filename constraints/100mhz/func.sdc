@@ -65,10 +65,18 @@ set_max_transition 0.75 [current_design]
 source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
 
-# Revision A's external delays, unchanged in ns at the faster clock.
-# The grade is closed at these and not at revision B's.
+# Revision A's external delays, unchanged in ns at the faster clock, or
+# revision B's tighter ones
 set sample_budget 4.4
 set event_budget  5.0
+
+# The layout flow sets PORT_BUDGETS_REVB, so that the grade's port paths
+# are closed at revision B's budgets and the ECO of revision B at 100 MHz
+# only moves pins
+if {[info exists ::env(PORT_BUDGETS_REVB)] && $::env(PORT_BUDGETS_REVB)} {
+    set sample_budget 5.6
+    set event_budget  6.1
+}
 
 # Sample stream
 set sample_inputs [get_ports {smp_valid smp_data[*] smp_sot smp_sof}]
