@@ -93,7 +93,7 @@ $(FLOW_REPORTS)/3_3_place_gp.png: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_VIEWS)
 # Each stage starts from the database of the one before; a changed hook
 # reruns its stage and those after it.
 FLOW_CLOSURE  := $(CURDIR)/flow/closure.mk
-PLACE_HOOKS   := $(addprefix $(CURDIR)/flow/, place_hooks.tcl region_release.tcl spare_cells.tcl spare_plan.tcl \
+PLACE_HOOKS   := $(addprefix $(CURDIR)/flow/, place_hooks.tcl region_release.tcl spare_cells.tcl spare_plan.tcl register_reach.tcl \
     common.tcl tie_padding.tcl)
 CTS_HOOKS     := $(addprefix $(CURDIR)/flow/, tie_padding.tcl clock_trunk.tcl clock_balance.tcl post_cts.tcl)
 ROUTE_HOOKS   := $(addprefix $(CURDIR)/flow/, route_layers.tcl antenna_repair.tcl)
