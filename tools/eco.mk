@@ -80,11 +80,13 @@ $(ECO_REFERENCE): $(FLOW_RESULTS)/6_final.odb $(CURDIR)/flow/eco_check.tcl
 	FLOW_DB=$< FLOW_DUMP=$@ $(LAYPNR) -exit $(CURDIR)/flow/eco_check.tcl > $(ECO_REPORTS)/reva_pins_macros.log 2>&1 \
 	    || { tail -n 5 $(ECO_REPORTS)/reva_pins_macros.log; exit 1; }
 
+ECO_BASE ?= revision A
+
 eco-check: $(ECO_CHECK_INPUT) $(ECO_REFERENCE)
-	@FLOW_DB=$(ECO_CHECK_INPUT) FLOW_REFERENCE=$(ECO_REFERENCE) \
+	@FLOW_DB=$(ECO_CHECK_INPUT) FLOW_REFERENCE=$(ECO_REFERENCE) ECO_BASE="$(ECO_BASE)" \
 	$(LAYPNR) -exit $(CURDIR)/flow/eco_check.tcl > $(ECO_REPORTS)/eco_check.log 2>&1; \
 	status=$$?; \
-	grep -E '^(ok|FAIL|revision A|event run|eco_check)' $(ECO_REPORTS)/eco_check.log; \
+	grep -E '^(ok|FAIL|.* west edge:|event run|eco_check)' $(ECO_REPORTS)/eco_check.log; \
 	exit $$status
 
 # ------------------------------------------------------------

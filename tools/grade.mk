@@ -105,3 +105,76 @@ endif
 
 signoff-100mhz-run: grade-final
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE_LEVEL)
+
+# ------------------------------------------------------------
+# Revision B at 100 MHz
+# ------------------------------------------------------------
+
+# Revision B's I/O ECO (tools/eco.mk) run by the grade's inner make, on
+# the grade's routed database, with the level's constraints. Its
+# results sit beside the grade's as the flow variant revb.
+REVB100_LEVEL    = $(TOP)_revb_100mhz
+REVB100_CONFIG   = signoff/$(REVB100_LEVEL).toml
+REVB100_SDC_DIR  = constraints/revb_100mhz
+REVB100_RESULTS  = $(CURDIR)/$(GRADE_DIR)/flow/results/sky130hd/defect_detector/revb
+REVB100_REPORTS  = $(CURDIR)/$(GRADE_DIR)/flow/reports/sky130hd/defect_detector/revb
+REVB100_SIM_DIR  = build/sims-revb-100mhz
+
+REVB100_VARS = \
+    ECO_BASE="the grade" \
+    ECO_SDC=$(REVB100_SDC_DIR)/func.sdc \
+    ECO_SDCS="$(wildcard $(REVB100_SDC_DIR)/*.sdc)" \
+    TIMING_SDC_DIR=$(REVB100_SDC_DIR)
+
+REVB100_MAKE = $(GRADE_MAKE) $(REVB100_VARS)
+
+# Parasitics of the level's routed DEF, for the views; the inner make has
+# this rule from tools/eco.mk already
+ifneq ($(ECO_REPORTS),$(REVB100_REPORTS))
+$(eval $(call extract_rules,$(REVB100_REPORTS),$(REVB100_RESULTS)/6_final.def))
+endif
+
+.PHONY: revb100-eco revb100-check revb100-constraints revb100-early revb100-paths \
+        signoff-revb-100mhz-own signoff-revb-100mhz-run
+
+revb100-eco:
+	$(REVB100_MAKE) eco
+
+# Event pins on the lower third of the west edge in order, every other
+# pin, the macros and the outline as the grade has them
+revb100-check: revb100-eco
+	$(REVB100_MAKE) eco-check
+
+# Unconstrained endpoints and names that match nothing, in both modes
+revb100-constraints: revb100-eco
+	$(REVB100_MAKE) flow-constraints SDC_DIR=$(REVB100_SDC_DIR) \
+	    CONSTRAINTS_DEF=$(REVB100_RESULTS)/6_final.def
+
+revb100-early: revb100-eco
+	signoff run $(REVB100_CONFIG) --early $(REVB100_RESULTS)/6_final.def --out build/signoff/$(REVB100_LEVEL).early
+
+# Worst paths by unit and the event paths on sign-off's parasitics at ss
+revb100-paths: revb100-eco
+	$(REVB100_MAKE) $(REVB100_REPORTS)/rc_ss_100C_1v60.spef
+	FLOW_DB=$(REVB100_RESULTS)/6_final.odb \
+	FLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(GRADE_DIR)/flow/views/$(SRAM_NAME)_TT_1p8V_25C.lib" \
+	FLOW_SDC=$(REVB100_SDC_DIR)/func.sdc GROUP_PARASITICS=$(REVB100_REPORTS)/rc_ss_100C_1v60.spef \
+	$(LAYPNR) -exit $(CURDIR)/flow/group_paths.tcl > $(REVB100_REPORTS)/groups_6_final.rpt 2>&1 \
+	    || { tail -n 20 $(REVB100_REPORTS)/groups_6_final.rpt; exit 1; }
+	sed -n '/^group paths/,/^Startpoint/p' $(REVB100_REPORTS)/groups_6_final.rpt | grep -v '^Startpoint'
+	sed -n '/^event paths/,/^Startpoint/p' $(REVB100_REPORTS)/groups_6_final.rpt | grep -v '^Startpoint'
+
+# Scan shift through all eight chains, reset from unknown on the routed
+# netlist, clock figures, pins, flat timing, revision B's budgets and
+# the spares, as for revision B
+signoff-revb-100mhz-own: revb100-eco
+	$(REVB100_MAKE) sim-scan SIM_DIR=$(REVB100_SIM_DIR) SCAN_DB=$(REVB100_RESULTS)/6_final.odb
+	$(REVB100_MAKE) sim-xcheck-netlist SIM_DIR=$(REVB100_SIM_DIR) XCHECK_NETLIST=$(REVB100_RESULTS)/6_final.v
+	$(REVB100_MAKE) eco-clock
+	$(REVB100_MAKE) eco-check
+	$(REVB100_MAKE) eco-timing
+	$(REVB100_MAKE) eco-budgets
+	$(REVB100_MAKE) eco-spares
+
+signoff-revb-100mhz-run: revb100-eco
+	signoff run $(REVB100_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(REVB100_LEVEL)
