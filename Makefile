@@ -57,8 +57,9 @@ CHECK_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__s
              $(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
 
 SDC_DIR ?= constraints
+CONSTRAINTS_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
 
-flow-constraints: $(FLOW_RESULTS)/3_3_place_gp.def
+flow-constraints: $(CONSTRAINTS_DEF)
 	for mode in func shift; do \
 	    echo "placed design, mode $$mode"; \
 	    FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(CHECK_LIBS)" FLOW_DEF=$< FLOW_SDC=$(SDC_DIR)/$$mode.sdc \
@@ -80,19 +81,21 @@ early: $(FLOW_RESULTS)/3_3_place_gp.def
 # pin move (revision B), and the spare cells. Then the sign-off
 # command, whole, in both modes. Revision B is the ECO on revision A's
 # routed database. Metal revisions A1 and B1 follow, each on its own
-# revision's routed database (tools/metal.mk).
+# revision's routed database (tools/metal.mk). The 100 MHz grade and
+# revision B at 100 MHz, the same ECO on the grade's routed database,
+# are built in the grade's folder (tools/grade.mk).
 ROUTED_SIM_DIR = build/sims-routed
 REVB_SIM_DIR   = build/sims-revb
 
-# The five levels are independent once every database is built. make
+# The six levels are independent once every database is built. make
 # -j2 -O signoff runs them in two lanes side by side, A, A1 and the
-# 100 MHz grade in one, B and B1 in the other, each lane on a core set
-# of its own, which also fixes the
-# thread counts that the tools take from it. A level's sign-off starts
-# all its checks at once, and its IR drop session alone takes about
-# 9 GiB, so lane B starts a quarter hour after lane A and the heavy
-# first parts of two levels never meet within 48 GiB. After that, each
-# level's DRC runs for about 45 minutes on one core.
+# 100 MHz grade in one, B, B1 and revision B at 100 MHz in the other,
+# each lane on a core set of its own, which also fixes the thread counts
+# that the tools take from it. A level's sign-off starts all its checks
+# at once, and its IR drop session alone takes about 9 GiB, so lane B
+# starts a quarter hour after lane A and the heavy first parts of two
+# levels never meet within 48 GiB. After that, each level's DRC runs for
+# about 45 minutes on one core.
 SIGNOFF_CORES_A  ?= 0-6
 SIGNOFF_CORES_B  ?= 7-13
 SIGNOFF_LANE_B_DELAY ?= 900
@@ -105,6 +108,7 @@ signoff-build:
 	$(MAKE) --no-print-directory -j1 eco
 	$(MAKE) --no-print-directory -j1 metal m1-synth m1-src
 	$(MAKE) --no-print-directory -j1 grade-final
+	$(MAKE) --no-print-directory -j1 revb100-eco
 
 # A level's own checks, then its sign-off, which runs even if a check
 # failed. $(1): level, $(2): own checks, $(3): sign-off, $(4): cores
@@ -120,6 +124,7 @@ $(eval $(call signoff_level,a1,signoff-a1-own,signoff-a1-run,$(SIGNOFF_CORES_A))
 $(eval $(call signoff_level,b,signoff-revb-own,signoff-revb-run,$(SIGNOFF_CORES_B)))
 $(eval $(call signoff_level,b1,signoff-b1-own,signoff-b1-run,$(SIGNOFF_CORES_B)))
 $(eval $(call signoff_level,100mhz,signoff-100mhz-own,signoff-100mhz-run,$(SIGNOFF_CORES_A)))
+$(eval $(call signoff_level,revb-100mhz,signoff-revb-100mhz-own,signoff-revb-100mhz-run,$(SIGNOFF_CORES_B)))
 
 # A lane's later levels run even if an earlier one failed
 .PHONY: signoff-lane-a signoff-lane-b
@@ -131,7 +136,8 @@ signoff-lane-a: signoff-build
 signoff-lane-b: signoff-build
 	sleep $(SIGNOFF_LANE_B_DELAY)
 	$(MAKE) --no-print-directory -j1 signoff-b; first=$$?; \
-	$(MAKE) --no-print-directory -j1 signoff-b1 && exit $$first
+	$(MAKE) --no-print-directory -j1 signoff-b1; second=$$?; \
+	$(MAKE) --no-print-directory -j1 signoff-revb-100mhz && exit $$(( first || second ))
 
 signoff-own: flow-final
 	$(MAKE) --no-print-directory sim-scan SIM_DIR=$(ROUTED_SIM_DIR) SCAN_DB=$(FLOW_RESULTS)/6_final.odb
@@ -194,7 +200,8 @@ m1-function: m1-src
 # Continuous integration
 # ------------------------------------------------------------
 
-ci: check-cases model-test function m1-bench place check-place equivalence sim-scan sim-xcheck early ci-grade
+ci: check-cases model-test function m1-bench place check-place equivalence sim-scan sim-xcheck early ci-grade \
+    ci-revb-100mhz
 
 # The 100 MHz grade: its bench at 10 ns, and its placement with the
 # floorplan and scan check, equivalence and the early sign-off
@@ -205,6 +212,16 @@ ci-grade:
 	$(MAKE) --no-print-directory grade-check-place
 	$(MAKE) --no-print-directory grade-equivalence
 	$(MAKE) --no-print-directory grade-early
+
+# Revision B at 100 MHz: the ECO on the grade's routed database, its pin
+# and macro check against the grade, its constraints in both modes and
+# the early sign-off on its DEF
+.PHONY: ci-revb-100mhz
+ci-revb-100mhz:
+	$(MAKE) --no-print-directory revb100-eco
+	$(MAKE) --no-print-directory revb100-check
+	$(MAKE) --no-print-directory revb100-constraints
+	$(MAKE) --no-print-directory revb100-early
 
 clean:
 	rm -rf build/*

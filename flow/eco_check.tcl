@@ -47,6 +47,9 @@ if {[info exists ::env(FLOW_DUMP)]} {
     exit 0
 }
 
+# Name of the database the ECO starts from, in the report
+set base [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "revision A"}]
+
 set file [open $::env(FLOW_REFERENCE) r]
 set reference [read $file]
 close $file
@@ -62,7 +65,7 @@ proc report {ok what} {
 }
 
 report [expr {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] eq [dict get $reference die]}] \
-    "die area as in revision A"
+    "die area as in $base"
 
 # ------------------------------------------------------------
 # West edge of revision A: layer, size and pitch
@@ -85,7 +88,7 @@ for {set i 1} {$i < [llength $west]} {incr i} {
 set west_pitch  [tcl::mathfunc::min {*}$steps]
 set west_layer  [lsort -unique [lmap pin $west {lindex $pin 1}]]
 set west_size   [lsort -unique [lmap pin $west {list [lindex $pin 2] [lindex $pin 3]}]]
-puts [format "revision A west edge: %d pins, layer %s, size %s, pitch %.2f um" \
+puts [format "$base west edge: %d pins, layer %s, size %s, pitch %.2f um" \
     [llength $west] $west_layer $west_size [microns $west_pitch]]
 report [expr {[llength $west_layer] == 1 && [llength $west_size] == 1}] "one layer and size on the west edge"
 
@@ -184,7 +187,7 @@ foreach bterm [$block getBTerms] {
         lappend moved [$bterm getName]
     }
 }
-report [expr {$moved eq {}}] "$others other pins as in revision A (changed: $moved)"
+report [expr {$moved eq {}}] "$others other pins as in $base (changed: $moved)"
 
 set changed {}
 set macros [dict get $reference macros]
@@ -199,7 +202,7 @@ foreach inst [$block getInsts] {
     dict unset macros $name
 }
 lappend changed {*}[dict keys $macros]
-report [expr {$changed eq {}}] "[dict size [dict get $reference macros]] macros as in revision A (changed: $changed)"
+report [expr {$changed eq {}}] "[dict size [dict get $reference macros]] macros as in $base (changed: $changed)"
 
 # ------------------------------------------------------------
 # Verdict

@@ -299,15 +299,26 @@ if {[regexp -line {^\s*source\s} $text]} {
     error "the hand-off SDC still sources a file"
 }
 
-set letter [string range $revision 3 end]
+set titles {
+    revA        "revision A"
+    revB        "revision B"
+    revA1       "revision A1"
+    revB1       "revision B1"
+    100mhz      "the 100 MHz grade"
+    revb_100mhz "revision B at 100 MHz"
+}
+if {![dict exists $titles $revision]} {
+    error "no title for revision $revision"
+}
+set title [dict get $titles $revision]
 set rule "# [string repeat - 60]"
 set out [open $sdc_out w]
 puts $out $rule
-puts $out "# [file tail $sdc_out] : hand-off constraints, $mode mode, revision $letter"
+puts $out "# [file tail $sdc_out] : hand-off constraints, $mode mode, $title"
 puts $out $rule
 puts $out ""
 puts $out "# Written by flow/handoff_sdc.tcl from $sdc_in and the"
-puts $out "# routed database of revision $letter (make views). It stands alone: the"
+puts $out "# routed database of $title (make views). It stands alone: the"
 puts $out "# flow's switches are settled as sign-off leaves them, budgets are"
 puts $out "# numbers, and each clock's budgets count from a named register."
 puts $out ""

@@ -1,0 +1,106 @@
+# ------------------------------------------------------------
+# defect_detector_revb_100mhz.toml : sign-off of revision B at 100 MHz
+# ------------------------------------------------------------
+
+# Revision B's I/O ECO on the 100 MHz grade's routed database. The
+# level's own limits hold revision B's budgets, so no port entries go
+# ahead of them here.
+include = "signoff/defect_detector_revb_100mhz.limits.toml"
+design  = "design_100mhz.json"
+
+[files]
+synth = "build/grade/synth/defect_detector.v"
+def   = "build/grade/flow/results/sky130hd/defect_detector/revb/6_final.def"
+gds   = "build/grade/flow/results/sky130hd/defect_detector/revb/6_final.gds"
+
+# ------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/revb_100mhz/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/revb_100mhz/shift.sdc"]
+
+# ------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------
+
+# The kit's LEF of the memory states no gate area on its inputs, so an
+# antenna check would not see them. The flow writes a run-time copy with
+# a gate area on each input pin, repairs against it, and sign-off reads
+# the same copy.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/grade/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the memory view limits address and mask slew to 0.04 ns, below any cell's output; the pins are held to the SDC's 0.75 ns"
+
+# ------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "in shift, scan_mode bypasses reset_sync and each reset reaches its domain straight from the tester"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "each reset asserts asynchronously and releases through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge.req_level", "u_reg_bridge.ack_level", "u_reg_bridge.core_alive"]
+reason = "register bridge: four-phase request and acknowledge levels, and the clk domain's run status"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.hold_we", "u_reg_bridge.hold_addr", "u_reg_bridge.hold_wdata", "u_reg_bridge.rdata_hold"]
+reason = "register bridge: fields held from the start of a request until the synchronized handshake completes"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_mode", "scan_en"]
+reason = "test controls, set by the tester before the clocks start and held for the whole mode"
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and compare with the RTL in functional mode only"
+
+# ------------------------------------------------------------
+# Frozen since the grade's routed database
+# ------------------------------------------------------------
+
+[frozen]
+start  = "build/grade/flow/results/sky130hd/defect_detector/base/6_final.def"
+keep   = ["logic", "clock_tree", "outline", "pins", "pin_order"]
+except = ["evt_*", "scan_out[7]"]
+reason = "revision B moves only the event bus to the lower third of the west edge and rebuffers its paths; scan_out[7] stays in place, but the event run now lies between it and the south-west corner, so its neighbour along the edge changes; logic, the clock tree, the outline and every other pin stay as the grade has them"
+
+# ------------------------------------------------------------
+# Touched cells
+# ------------------------------------------------------------
+
+[[goal]]
+figure = "cells_touched"
+value  = "cells_added + cells_resized"
+max    = 1000
+
+[[goal]]
+figure = "cells_moved"
+max    = 2000
