@@ -14,19 +14,19 @@ defect_detector,synth_cells,23680
 defect_detector,timed_endpoints,37034
 defect_detector,wire_length_um,2.43604e+06
 defect_detector_100mhz,bench_pixel_msps,100
-defect_detector_100mhz,cell_area_um2,433164
+defect_detector_100mhz,cell_area_um2,430303
 defect_detector_100mhz,core_area_um2,8.50222e+06
 defect_detector_100mhz,die_area_um2,8.62856e+06
 defect_detector_100mhz,excepted_endpoints,2712
 defect_detector_100mhz,exceptions,14
-defect_detector_100mhz,hold_slack_ns,0.113873
+defect_detector_100mhz,hold_slack_ns,0.08985
 defect_detector_100mhz,max_delays_ns,70
 defect_detector_100mhz,period_ns,10
-defect_detector_100mhz,power_mw,176.658
-defect_detector_100mhz,setup_slack_ns,0.302989
+defect_detector_100mhz,power_mw,175.408
+defect_detector_100mhz,setup_slack_ns,0.171442
 defect_detector_100mhz,synth_cells,24626
-defect_detector_100mhz,timed_endpoints,37036
-defect_detector_100mhz,wire_length_um,2.42375e+06
+defect_detector_100mhz,timed_endpoints,37034
+defect_detector_100mhz,wire_length_um,2.396e+06
 defect_detector_a1,bench_pixel_msps,90.001
 defect_detector_a1,cell_area_um2,431784
 defect_detector_a1,core_area_um2,8.50222e+06
@@ -72,3 +72,18 @@ defect_detector_revb,setup_slack_ns,0.752832
 defect_detector_revb,synth_cells,23680
 defect_detector_revb,timed_endpoints,37034
 defect_detector_revb,wire_length_um,2.40601e+06
+defect_detector_revb_100mhz,bench_pixel_msps,100
+defect_detector_revb_100mhz,cell_area_um2,429793
+defect_detector_revb_100mhz,cells_touched,68
+defect_detector_revb_100mhz,core_area_um2,8.50222e+06
+defect_detector_revb_100mhz,die_area_um2,8.62856e+06
+defect_detector_revb_100mhz,excepted_endpoints,2712
+defect_detector_revb_100mhz,exceptions,14
+defect_detector_revb_100mhz,hold_slack_ns,0.089819
+defect_detector_revb_100mhz,max_delays_ns,70
+defect_detector_revb_100mhz,period_ns,10
+defect_detector_revb_100mhz,power_mw,175.416
+defect_detector_revb_100mhz,setup_slack_ns,0.164519
+defect_detector_revb_100mhz,synth_cells,24626
+defect_detector_revb_100mhz,timed_endpoints,37034
+defect_detector_revb_100mhz,wire_length_um,2.36802e+06
