@@ -156,6 +156,28 @@ proc hold_cells_except {names} {
     return $held
 }
 
+# Memory nets, held for a repair. The memories' pins and their capture
+# registers are placed by the base layout for the half-cycle read, and
+# left free the repair on the grade's database buffered two read nets
+# whose placement estimate it found over the memory's load limit.
+proc hold_memory_nets {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    return $held
+}
+
 proc release_held {held} {
     foreach object $held {
         $object setDoNotTouch 0
@@ -207,6 +229,14 @@ proc name_new_cells {names} {
             $inst rename "eco_$name"
         }
     }
+}
+
+# The detailed router inserts antenna diodes of its own, named as the
+# flow names them, which may be the name of a diode removed with a chain
+proc route_and_name {route_args} {
+    set names [cell_names]
+    detailed_route {*}$route_args
+    name_new_cells $names
 }
 
 # Router's report, one entry a violation
@@ -353,7 +383,7 @@ if {$from <= 1 && $until >= 1} {
     foreach inst [concat [dict values $port_cells] $kept] {
         lappend free [$inst getName]
     }
-    set held [hold_cells_except $free]
+    set held [concat [hold_cells_except $free] [hold_memory_nets]]
     set names [cell_names]
     repair_design
     name_new_cells $names
@@ -382,7 +412,7 @@ if {$from <= 1 && $until >= 1} {
 if {$from <= 2 && $until >= 2} {
     repair_new_antennas $before
     set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
-    detailed_route {*}$route_args
+    route_and_name $route_args
 
     # Rerouted long nets may break the antenna rules again
     for {set round 1} {$round <= 3} {incr round} {
@@ -392,7 +422,7 @@ if {$from <= 2 && $until >= 2} {
             break
         }
         repair_new_antennas $before
-        detailed_route {*}$route_args
+        route_and_name $route_args
     }
     write_db [dict get $checkpoints 3]
 }
