@@ -73,8 +73,8 @@ defect_detector_revb,synth_cells,23680
 defect_detector_revb,timed_endpoints,37034
 defect_detector_revb,wire_length_um,2.40601e+06
 defect_detector_revb_100mhz,bench_pixel_msps,100
-defect_detector_revb_100mhz,cell_area_um2,429793
-defect_detector_revb_100mhz,cells_touched,68
+defect_detector_revb_100mhz,cell_area_um2,429783
+defect_detector_revb_100mhz,cells_touched,66
 defect_detector_revb_100mhz,core_area_um2,8.50222e+06
 defect_detector_revb_100mhz,die_area_um2,8.62856e+06
 defect_detector_revb_100mhz,excepted_endpoints,2712
@@ -86,4 +86,4 @@ defect_detector_revb_100mhz,power_mw,175.416
 defect_detector_revb_100mhz,setup_slack_ns,0.164519
 defect_detector_revb_100mhz,synth_cells,24626
 defect_detector_revb_100mhz,timed_endpoints,37034
-defect_detector_revb_100mhz,wire_length_um,2.36802e+06
+defect_detector_revb_100mhz,wire_length_um,2.36807e+06
