@@ -263,3 +263,59 @@ Also checked and found sound: the port budgets in nanoseconds (5.27 ns
 left to the sample inputs and 4.67 ns to the event bus), clock insertion
 and skew, budgets counted from the mean arrival, hold at ff, IR drop with
 each memory at 6.7 mW, and the bench's figure at 10 ns.
+
+7 Review of revision B at 100 MHz
+=================================
+
+The plan of revision B at 100 MHz (specification, section 13) was
+reviewed against the requirements, the new limits and the run records of
+the grade and of revision B. Six faults were shown. The specification
+was written with each fixed, and the following table gives the test or
+run that covers it. Runs G3 and G4 are the grade's layout at revision
+B's budgets and its sign-off (``runs/grade_g3.rst``,
+``runs/grade_g4.rst``), and run H1 is the level's ECO and sign-off
+(``runs/revb100_h1.rst``). The layout of G3 closed ``evt_ready``, so the
+output stage rewrite of finding 52 and the useful skew of finding 50 were
+not made, and the RTL stays as frozen.
+
+===  ======================================================  ========  ===========================================  ======================================
+No.  Failing case                                            Severity  Fix                                          Covered by
+===  ======================================================  ========  ===========================================  ======================================
+50   The 0.31 ns by which the capture clock of               High      The derate is stated, with a layout target   own clock figures at every corner
+     ``evt_data[49]`` arrives before the reference was                 of 3.95 ns for the ``evt_ready`` path        (G4, H1); sign-off's ``slack`` with
+     read as skew to recover. It is the 5% derate on                   before skew; skew is the last fix, only in   the ``evt_ready`` path and the event
+     about 3.06 ns of insertion. Useful skew is bounded by             a sub-tree below the balance point, at       outputs before and after (G3, H1);
+     the 0.6 ns skew limit (about 0.40 ns at ss), costs                most about 0.40 ns (section 13.4)            no skew was needed
+     the event outputs 1.05 times the delay, and a delay
+     in a trunk branch is padded into every other branch
+     (insertion about 3.73 ns)
+51   A new layout of the grade's netlist for the level       High      The grade's own layout is closed at          sign-off's ``frozen`` and touched-cell
+     moves nearly every cell, builds a new tree and                    revision B's budgets and signed off again;   goals against the grade's routed DEF
+     restitches the chains, so it is not an ECO on the                 the level is revision B's ECO on it, with    (H1); the grade's whole sign-off with
+     grade, and an ECO counted against an unreleased base              revision B's limits and frozen table         ``--release`` (R16); scan shift on all
+     is neither delivered nor signed off                                                                            eight chains (G4, H1)
+52   A rewrite of the FIFO output stage as ``evt_ready ?     High      Any rewrite keeps the registers and the      not made: run G3 closed the path
+     head_record : hold`` drops ``have_record`` from the               function, is a patch set applied to a        without it, so the levels use the
+     data enable. With valid and ready high and no record              copy, and is proved register for register    frozen RTL, held by sign-off's ``rtl``
+     stored it loads the next slot, which the bench does               equal to the frozen RTL before the bench     and ``equiv`` checks (G4, H1)
+     not compare, and every check that reads the copy                  and the mutants run on it
+     would pass
+53   An ECO on the grade as it was (about -0.69 ns           Low       The ECO comes last, on a grade closed at     run G3 (``evt_ready`` by attempt);
+     expected) came first among the attempts, and repair               revision B's budgets                         ECO counts of run H1
+     on that database resized more than the 1,000 cells
+     that the ECO may touch
+54   The catch-all entry of 5.0 ns in ``func`` also          Low       Both 100 MHz limits files hold chain 7 at    sign-off's ``sdc`` check on the grade
+     matches ``scan_in[7]`` and ``scan_out[7]``, which                 18 ns on ``reg_clk`` in ``func``, ahead of   (G4) and on the level (H1)
+     run on ``reg_clk``, so an SDC with chain 7 at 5.0 ns              the catch-all
+     would pass
+55   The event run lies between ``scan_out[7]`` and the      Low       The frozen table's exceptions are the event  sign-off's ``frozen`` (H1)
+     south-west corner, so that pin's neighbour changes                pins and ``scan_out[7]``, as in revision B
+     and the frozen pin order fails
+===  ======================================================  ========  ===========================================  ======================================
+
+Also checked and found sound: the ``evt_ready`` arithmetic (4.37 ns
+against 3.57 ns on the grade's first layout), revision B's path at 10 ns
+(about -0.36 ns), the sample inputs, the event outputs on either layout,
+hold and removal at ff with skew at its ceiling, the modes of every
+period and budget, the first-match order of the budgets, memory power,
+IR drop, throughput, die area, the cell ceiling and the layers.

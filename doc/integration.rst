@@ -10,8 +10,7 @@ Spiral-Scan Defect Detector: Integration Notes
 ==========
 
 The partition ``defect_detector`` is handed to the top level as a set of
-views for each of two revisions and their metal revisions, release
-1.3. Revision A is the routed
+views for each of two revisions and their metal revisions. Revision A is the routed
 layout signed off in run R10, with the spare cells of section 9.
 Revision B is the top level's I/O ECO on revision A's
 routed database, which moves the 66 event pins to the lower third of the
@@ -20,7 +19,8 @@ event bus (``doc/spec.rst``, section 9). Both revisions are delivered
 until the move of the capture block is approved. The same set of views
 is written for metal revisions A1 and B1, made on revisions A and B
 (section 10). Release 1.4 adds the speed grade at 100 MHz, a layout of
-its own with revision A's outline and pins (section 11).
+its own with revision A's outline and pins, and release 1.5 revision B
+at 100 MHz, revision B's ECO on that layout (section 11).
 
 2 Views
 =======
@@ -30,17 +30,21 @@ its own with revision A's outline and pins (section 11).
 
 ``make views`` writes the views of each revision into its own folder,
 from the revision's routed database in the flow's results. A metal
-revision takes the SDCs of the revision it was made on. The following
-table gives the sources of each revision.
+revision takes the SDCs of the revision it was made on. The two levels
+at 100 MHz take their databases from the grade's work folder
+(``build/grade/flow``). The following table gives the sources of each
+revision.
 
-========  =======================  ==================  ======================
-Revision  Folder                   Database            SDCs
-========  =======================  ==================  ======================
-A         ``build/views/revA``     ``base/6_final.*``  ``constraints/``
-B         ``build/views/revB``     ``revb/6_final.*``  ``constraints/revb/``
-A1        ``build/views/revA1``    ``a1/6_final.*``    ``constraints/``
-B1        ``build/views/revB1``    ``b1/6_final.*``    ``constraints/revb/``
-========  =======================  ==================  ======================
+===========  ==============================  ==================  ===============================
+Revision     Folder                          Database            SDCs
+===========  ==============================  ==================  ===============================
+A            ``build/views/revA``            ``base/6_final.*``  ``constraints/``
+B            ``build/views/revB``            ``revb/6_final.*``  ``constraints/revb/``
+A1           ``build/views/revA1``           ``a1/6_final.*``    ``constraints/``
+B1           ``build/views/revB1``           ``b1/6_final.*``    ``constraints/revb/``
+100 MHz      ``build/views/100mhz``          ``base/6_final.*``  ``constraints/100mhz/``
+B, 100 MHz   ``build/views/revb_100mhz``     ``revb/6_final.*``  ``constraints/revb_100mhz/``
+===========  ==============================  ==================  ===============================
 
 The following table lists the files of one revision.
 
@@ -130,7 +134,7 @@ path, clock tree included.
 2.3 Building and checking
 -------------------------
 
-``make views`` builds the views of all four revisions. Revision B's views
+``make views`` builds the views of all six levels. Revision B's views
 depend on its database, so that without it the command stops with an
 error. ``make views VIEW_REVISIONS=revA`` builds revision A's alone, and
 first rebuilds revision A's database where ``make flow-final`` would.
@@ -716,116 +720,132 @@ configuration holds them against revision A's routed DEF, so the top
 level places it in revision A's slot with the same wiring. Its timing
 views are its own. ``make views-100mhz`` writes them to
 ``build/views/100mhz`` from ``build/grade/flow``, with the SDCs of
-``constraints/100mhz/``. The following table gives the checks of
-section 2 on the database that run G2 signed off (DEF MD5
-``c59ee03a4a0cef8f663f9c851cc0cbcb``), with the scripts of commit
-38a0625.
+``constraints/100mhz/``. Release 1.5 gives the grade a new layout, closed
+at revision B's budgets (run G3), so its views differ from release
+1.4's. The following table gives the checks of section 2 on the
+database that run G4 signed off (DEF MD5
+``e7d658c87e46a2b977086b7fda452c3f``).
 
 ========  =====  ==============  ==========  =========
 Level     Mode   Corner          Setup (ns)  Hold (ns)
 ========  =====  ==============  ==========  =========
-100 MHz   func   ss_100C_1v60    +0.304      +0.461
-100 MHz   func   ff_n40C_1v95    +3.228      +0.114
-100 MHz   shift  ss_100C_1v60    +13.244     +0.461
-100 MHz   shift  ff_n40C_1v95    +17.482     +0.114
+100 MHz   func   ss_100C_1v60    +0.171      +0.396
+100 MHz   func   ff_n40C_1v95    +3.509      +0.090
+100 MHz   shift  ss_100C_1v60    +14.715     +0.396
+100 MHz   shift  ff_n40C_1v95    +18.077     +0.090
 ========  =====  ==============  ==========  =========
 
-Sign-off gave +0.303 ns of setup and +0.114 ns of hold (run G2). The
-Liberty models differ from the timer by at most 4.0 ps at ff, and by
-10.7 to 11.2 ps at ss on three late clock-to-output arcs
-(``evt_valid``, ``evt_data[39]``, ``scan_out[6]``), the pessimism of
-section 2.4. The following table gives the worst port paths of
-``func`` at the grade's budgets of 4.4 ns and 5.0 ns.
+Sign-off gave +0.171 ns of setup and +0.090 ns of hold (run G4). The
+Liberty models differ from the timer by at most 2.4 ps at ff, and by
+11.1 ps at ss on two late clock-to-output arcs (``scan_out[3]``,
+``scan_out[6]``), the pessimism of section 2.4. The following table
+gives the worst port paths of ``func`` at the grade's budgets of 4.4 ns
+and 5.0 ns, from ``views-check``.
 
 ==================  ==============  ==============
 Ports               Setup at ss     Hold at ff
 ==================  ==============  ==============
-``evt_ready``       +0.304          +0.322
-``evt_data``        +1.481          +0.487
-``evt_valid``       +1.700          +0.841
-``smp_data``        +3.364          +0.169
+``evt_ready``       +1.215          +0.446
+``evt_data``        +1.756          +0.510
+``evt_valid``       +2.441          +0.615
+``smp_data``        +3.274          +0.157
 ==================  ==============  ==============
 
 11.2 Clocks and power
 ---------------------
 
 The grade has its own tree, built by revision A's scripts. ``make
-signoff-100mhz-own`` measured the following figures, one corner a
-session, on parasitics extracted as sign-off extracts them.
+signoff-100mhz-own`` measured the following figures on G3's layout,
+one corner a session, on parasitics extracted as sign-off extracts them.
 
 =========  ==============  ===========  ===========  =====  =================
 Clock      Corner          Insertion    Skew         Sinks  Port registers,
                            (ns)         (ns)                late (ns)
 =========  ==============  ===========  ===========  =====  =================
-clk        ss_100C_1v60    3.334        0.475        6,460  3.037 to 3.282
-clk        tt_025C_1v80    1.901        0.295        6,460  1.685 to 1.877
-clk        ff_n40C_1v95    1.281        0.199        6,460  1.117 to 1.260
-reg_clk    ss_100C_1v60    3.044        0.063        129    2.981 to 3.044
-reg_clk    tt_025C_1v80    1.739        0.043        129    1.696 to 1.739
-reg_clk    ff_n40C_1v95    1.173        0.032        129    1.141 to 1.173
+clk        ss_100C_1v60    3.303        0.362        6,460  3.009 to 3.277
+clk        tt_025C_1v80    1.885        0.236        6,460  1.695 to 1.840
+clk        ff_n40C_1v95    1.269        0.164        6,460  1.144 to 1.222
+reg_clk    ss_100C_1v60    3.072        0.013        129    3.059 to 3.068
+reg_clk    tt_025C_1v80    1.784        0.009        129    1.775 to 1.782
+reg_clk    ff_n40C_1v95    1.201        0.006        129    1.195 to 1.200
 =========  ==============  ===========  ===========  =====  =================
 
-The 20 memory clock pins arrive between 2.869 and 3.283 ns at ss. The
-power at tt on the workload is 176.7 mW, against revision A's 158.6 mW
+The 20 memory clock pins arrive between 2.941 and 3.216 ns at ss. The
+power at tt on the workload is 175.4 mW, against revision A's 158.6 mW
 at 90 MHz, and the IR drop check counts each memory at 6.7 mW.
 
 11.3 Revision B at 100 MHz
 --------------------------
 
-Revision B at 100 MHz is not part of release 1.4. With revision B's
-external delays the budgets at 10 ns leave the following time inside
-the partition at ss, before the 5% derates.
+The level ``defect_detector_revb_100mhz`` (release 1.5) is revision B's
+I/O ECO on the grade's routed database (``doc/spec.rst``, section 13).
+It is built in the grade's work folder as the flow variant ``revb``
+(``make revb100-eco``) and signed off by
+``signoff/defect_detector_revb_100mhz.toml``, which includes its locked
+limits and freezes logic, clock tree, outline, pins and pin order
+against the grade's routed DEF, except the 66 event pins and
+``scan_out[7]``. Its constraints are ``constraints/revb_100mhz/``, at
+10.0 ns with revision B's budgets, and ``make views-revb_100mhz`` writes
+its views to ``build/views/revb_100mhz``. The event pins lie where
+revision B's lie (section 3.2), from ``evt_ready`` at 557.94 um to
+``evt_data[63]`` at 734.74 um above the die's bottom edge.
 
-======================================  ==========  =======================================
-Path                                    Outside     Inside
-======================================  ==========  =======================================
-``smp_*`` to the input registers        5.6 ns      10.0 - 5.6 - 0.33 = 4.07 ns
-``evt_valid``, ``evt_data`` out         6.1 ns      10.0 - 6.1 - 0.33 = 3.57 ns
-``evt_ready`` to the FIFO output stage  6.1 ns      10.0 - 6.1 - 0.33 = 3.57 ns
-======================================  ==========  =======================================
+The grade's layout is closed at revision B's budgets, as revision A's
+is at 90 MHz. On it the ``evt_ready`` path at ss needs 3.51 ns against
+the 3.57 ns that revision B leaves, and on the level after the pin move
+3.36 ns (run G3). The following table gives the time inside the
+partition at ss before the 5% derates, and the worst port paths of the
+level from ``views-check``.
 
-On the grade's layout, with the event pins still on the south edge,
-the tighter budgets would leave ``smp_data`` about +2.16 ns,
-``evt_data`` +0.38 ns and ``evt_valid`` +0.60 ns, but ``evt_ready``
--0.80 ns. Its path takes 3.43 ns from the port through the buffer tree
-of about 70 loads, the read select and the output multiplexer to the
-``sdfrtp_1`` output register, whose setup is 0.63 ns at ss, and that
-register's clock arrives 0.31 ns before the mean (run G1). In revision
-B at 90 MHz the move of the pins to the west edge changed that path by
-about +0.1 ns (section 2.3), which would not close it. Revision B at 100
-MHz would therefore need:
+======================================  ==========  ===========  ==============  ==============
+Path                                    Outside     Inside       Setup at ss     Hold at ff
+======================================  ==========  ===========  ==============  ==============
+``smp_*`` to the input registers        5.6 ns      4.07 ns      +1.575          +0.157
+``evt_valid`` out                       6.1 ns      3.57 ns      +1.579          +0.553
+``evt_data`` out                        6.1 ns      3.57 ns      +1.273          +0.396
+``evt_ready`` to the FIFO output stage  6.1 ns      3.57 ns      +0.269          +0.334
+======================================  ==========  ===========  ==============  ==============
 
-* a layout of the grade closed at revision B's budgets, as revision A's
-  is at 90 MHz, with the FIFO output stage and its ``evt_ready`` tree
-  placed for the west-edge pins;
-* about 0.8 ns taken out of the ``evt_ready`` path, by sizing the tree
-  and the output registers, or by an RTL change within the same stage
-  that leaves ``evt_ready`` only a final select in front of the output
-  register, which would need its own review and bench runs;
-* its own ECO on that layout, sign-off configuration with revision B's
-  budgets at 10 ns and frozen table, as in section 8.
+The ECO touched the following cells against the grade's routed
+database (run H1). The added cells are buffers on the new event wires,
+the removed ones the buffers, inverters and antenna diodes of the old
+wires to the south edge, and the moved ones the 66 port cells.
+
+=============================  ==============  ==============  ==============
+Cells                          Limit           ECO script      Sign-off (H1)
+=============================  ==============  ==============  ==============
+Added and resized, together    1,000           66              66
+Moved                          2,000           66              66
+Removed                        not limited     168             -
+Rerouted nets                  not limited     505             -
+=============================  ==============  ==============  ==============
+
+No flip-flop, latch, clock gate, clock buffer, memory or spare cell was
+added, removed, resized or moved. The level's clock figures equal the
+grade's within 2 ps, and its power is 175.4 mW at tt. Useful skew and an
+RTL change were not needed, so the level's RTL is the frozen RTL.
 
 12 Open items
 =============
 
 * The ``sdc`` check of sign-off cannot hold revision B's tighter budgets
-  (section 8.2); ``make eco-budgets`` stands in.
+  at 90 MHz (section 8.2); ``make eco-budgets`` stands in. Revision B at
+  100 MHz has its own limits with those budgets, which the check binds.
 * The routed netlist of either revision is not proved equal to the RTL
   by the equivalence checker, which gives no answer at the copied clock
   gates. Sign-off's ``equiv`` check proves it equal to the synthesized
   netlist, and its ``rtl`` check rests 918 of 20,251 compare points on
   random simulation.
 * The Liberty models at ss are up to 11.6 ps pessimistic on some late
-  clock-to-output arcs (section 2.4), in all four revisions and in the
-  100 MHz grade.
+  clock-to-output arcs (section 2.4), in all four revisions and in both
+  100 MHz levels.
 * The occupancy tap of metal revision 1 misses the slew limit at ss
   (0.810 ns in A1, 0.814 ns in B1, against 0.75 ns), since no spare
   input lies within 119 um of route of the FIFO's count logic (run E2;
   specification, section 10.7).
-* The Liberty models of the 100 MHz grade lie up to 11.2 ps above the
-  timer at ss on three arcs, against the same 10 ps bound (section
-  11.1).
-* Revision B at 100 MHz is not built (section 11.3).
+* The Liberty models of the 100 MHz grade and of revision B at 100 MHz
+  lie up to 11.1 ps above the timer at ss on two arcs, against the same
+  10 ps bound (section 11.1).
 * The partition carries no metal fill, so the top level fills around it.
 * Both revisions are delivered until the move of the capture block is
   approved.

@@ -50,8 +50,9 @@ netlist is not padded to reach the first estimate, and the synthesized
 count is now 23,680 cells after later RTL changes.
 
 This specification covers releases 1.0 and 1.1, metal revision 1
-(release 1.2) and the speed grade at 100 MHz (release 1.4). Section 11
-gives metal revision 1 and section 12 the speed grade, and the other
+(release 1.2), the speed grade at 100 MHz (release 1.4) and revision B
+at 100 MHz (release 1.5). Section 11 gives metal revision 1, section 12
+the speed grade and section 13 revision B at 100 MHz, and the other
 sections name them where they differ.
 
 2 Signal processing
@@ -1045,13 +1046,12 @@ the bus settled with margin. The paths from ``rst_n`` and ``reg_rst_n``,
 and in the layout flow those from ``scan_mode`` and ``scan_en``, have the
 same 10.0 ns bound. The ``shift`` constraints are revision A's.
 
-Revision A's layout closes its port paths at revision B's budgets (5.6
-ns and 6.1 ns, section 6.3). At 10 ns that margin would leave
-``evt_ready`` 10.0 - 6.1 - 0.33 = 3.57 ns. On the grade's layout the
-path needs 4.37 ns at ss: 3.43 ns from the port to the output register,
-0.63 ns of setup, and 0.31 ns by which that register's clock arrives
-before the mean (run G1). The grade is therefore closed at the budgets
-above, where it has +0.303 ns, and would miss revision B's by 0.80 ns.
+The grade is signed off at these budgets. Its layout closes the port
+paths at revision B's budgets (section 13.2), as revision A's layout
+does at 90 MHz, so that revision B at 100 MHz is an ECO that only moves
+pins and rebuffers. The first layout of the grade (run G1), closed at
+the budgets above, left ``evt_ready`` needing 4.37 ns at ss, which
+misses revision B's 3.57 ns by 0.80 ns.
 
 12.4 Memory read
 ----------------
@@ -1061,24 +1061,33 @@ the memory to its capture register. The memories have only a typical
 view, whose clock-to-output of 0.38 to 0.53 ns becomes about 0.58 ns
 with the 10% derate of a typical-only view. Every figure of a path into
 or out of a memory is therefore an estimate. On the grade's routed layout
-the worst read path has 2.06 ns of slack at ss (run G1, an estimate on
-the typical view), against 2.55 ns in revision A at 11.111 ns.
+the worst read path has 2.51 ns of slack at ss (run G3, 2.06 ns in run
+G1, an estimate on the typical view), against 2.55 ns in revision A at
+11.111 ns.
 
 12.5 Layout
 -----------
 
 The grade is synthesized with the 10.0 ns clock and laid out by
-revision A's scripts, with its own constraints and two settings of its
-own: its port paths are closed at its own budgets, and the floorplan
-check holds its placed cell area to its own synthesis. The outline,
-macro places, grid, pins, scan chains and spare clusters are revision
-A's. Run G1 read the worst paths by unit at each stage: before the
+revision A's scripts, with its own constraints and one setting of its
+own: the floorplan check holds its placed cell area to its own
+synthesis. The outline, macro places, grid, pins, scan chains and spare
+clusters are revision A's. As in revision A, the layout closes the port
+paths at revision B's budgets. Run G1 read the worst paths by unit at
+each stage of a layout closed at the grade's own budgets: before the
 placer's repair the event FIFO's ``evt_ready`` paths missed by 0.52 ns
 and one register bridge path by 0.21 ns, and the repair after the clock
-tree closed every unit. The worst setup
-path of the routed grade is ``evt_ready`` to the FIFO output register,
-within its 5.0 ns budget. No RTL change, useful skew or ECO stage was
-needed.
+tree closed every unit. Run G3 closed the layout at revision B's
+budgets, and the repair brought the ``evt_ready`` path to 3.51 ns at ss
+(section 13.3). No RTL change, useful skew or ECO stage was needed.
+
+After detailed placement, a register that lies more than 440 um from
+every spare cluster is moved to the nearest free place within 420 um
+and legalized again, so that the 450 um reach of section 10.2 holds
+after the clock tree and repair. In run G3 this moved one resampler
+register 35 um along the channel between ``u_row4`` and ``u_row5``,
+from 455 um to 420 um of cluster c20. Revision A's placement has no
+register beyond 440 um and is not changed.
 
 12.6 Sign-off
 -------------
@@ -1113,4 +1122,145 @@ Cells                           48,000 at most, reported against revision A's
                                 23,680
 Power                           at tt on the workload, reported against
                                 revision A's 158.6 mW
+==============================  ================================================
+
+13 Revision B at 100 MHz
+========================
+
+13.1 Purpose
+------------
+
+The level ``defect_detector_revb_100mhz`` (release 1.5) is the 100 MHz
+grade with revision B's event pins and budgets. It is delivered beside
+the grade for the same reason that revision B is delivered beside
+revision A: the top level's move of the capture block awaits approval,
+and a 100 MHz part must exist for either top-level floorplan. It is
+made as revision B is made at 90 MHz. The grade's layout is closed at
+revision B's budgets (section 12.5), and the level is revision B's I/O
+ECO of section 9.3 run on the grade's routed database. Its function,
+clocks, modes, latencies and scan chains are the grade's, and ``clk``
+runs at 10.0 ns. Revisions A, B, A1 and B1 are not changed. The grade's
+database changes with its layout, so the grade is signed off again at
+its own limits.
+
+13.2 Budgets
+------------
+
+The external delays are revision B's in nanoseconds. The following
+table derives what is left inside the partition at ss, before the 5%
+derates. Budgets count from the mean clock arrival at the port
+registers, as in section 9.1.
+
+======================================  ==========  =======================================
+Path                                    Outside     Inside
+======================================  ==========  =======================================
+Register to register, ``clk``           -           10.0 - 0.33 = 9.67 ns
+``smp_*`` to the input registers        5.6 ns      10.0 - 5.6 - 0.33 = 4.07 ns
+``evt_valid``, ``evt_data`` out         6.1 ns      10.0 - 6.1 - 0.33 = 3.57 ns
+``evt_ready`` to the FIFO output stage  6.1 ns      10.0 - 6.1 - 0.33 = 3.57 ns
+``scan_in``, ``scan_out`` 0 to 6, func  5.0 ns      10.0 - 5.0 - 0.33 = 4.67 ns
+``reg_*`` and chain 7, ``reg_clk``      18 ns       40 - 18 - 0.33 = 21.67 ns
+Memory read, falling edge to capture    -           5.0 - 0.33 = 4.67 ns
+``scan_*`` in ``shift``                 18 ns       40 - 18 - 0.33 = 21.67 ns
+======================================  ==========  =======================================
+
+The crossings, resets and test controls keep the grade's bounds of
+section 12.3. Each memory counts at 6.7 mW for the grid, and one pixel
+a cycle gives 100 Mpixel/s.
+
+13.3 The ``evt_ready`` path
+---------------------------
+
+``evt_ready`` is the one input that is not registered (section 2.7). It
+drives the output register's enable and the read select through a
+buffer tree of about 70 loads. Its path takes the time from the port
+through the tree, the read select and the output multiplexer to the D
+pin of an ``sdfrtp_1`` output register, that register's setup (about
+0.65 ns at ss with its scan multiplexer), and the time by which its
+clock arrives before the reference register. The last term is the 5%
+derate: both clocks arrive about 3.06 ns after the edge, the reference
+late and the capture early, so about 0.31 ns is lost even with the
+output registers at the mean. It is not skew.
+
+On the grade's first layout, closed at revision A's budgets, the path
+needed 4.37 ns against 3.57 ns (3.43 ns to the D pin, run G1). Revision
+B's ECO alone cannot close such a miss, since the pin move gained only
+about 0.1 ns at 90 MHz and repair on that database touches more than
+the 1,000 cells that the ECO may. The fixes were planned in this order,
+each judged at global route and after routing, with a target of 3.95 ns
+or less for the layout before any skew:
+
+1. The grade's layout closed at revision B's budgets, with the FIFO
+   output stage and the ``evt_ready`` tree placed and sized by the
+   repair for those budgets.
+2. The FIFO output stage's next-state logic rewritten so that
+   ``evt_ready`` is only the final select in front of each output
+   register, with the same registers, function and latencies. The
+   rewrite would be a patch set applied to a copy of the RTL, proved
+   register for register equal to the frozen RTL before the bench and
+   the mutants run on it. A rewrite as ``evt_ready ? head_record :
+   hold`` loses ``have_record`` from the data enable and changes
+   ``evt_data`` in a cycle with valid and ready high and no record
+   stored, which the bench does not compare.
+3. Useful skew on the output registers (section 13.4).
+
+The first fix closed the path. On the grade's layout of run G3 it takes
+3.51 ns (2.51 ns to the D pin), and on the level after the pin move
+3.36 ns (2.35 ns). The rewrite and the skew were not made, and the RTL
+stays as frozen.
+
+13.4 Useful skew
+----------------
+
+Useful skew is the last fix and was not needed. Its bounds are kept
+here for a later layout. A delay on the output registers' clock must sit
+in a sub-tree below the trunk's balance point, since a delay in a trunk
+branch is padded into every other branch by the balance and would raise
+the insertion to about 3.73 ns. The skew limit of 0.6 ns bounds it to
+about 2.86 + 0.6 - 3.06 = 0.40 ns later at ss on the grade's tree, which
+gains ``evt_ready`` about 0.38 ns. It costs the event outputs 1.05 times
+the delay, so each output register under the sub-tree must keep that
+much slack, or the sub-tree must leave it out.
+
+13.5 ECO and frozen items
+-------------------------
+
+The ECO is the script of section 9.3, run on a copy of the grade's
+routed database with the level's own constraints. It moves the 66 event
+pins to the lower third of the west edge in revision B's order and
+rebuffers their paths. The limits of section 9.4 hold, counted against
+the grade's routed database: at most 1,000 cells added or resized and
+2,000 moved, and no flop added or removed. The level's frozen table
+holds logic, clock tree, outline, pins and pin order against the grade's
+routed DEF, except the event pins and ``scan_out[7]``, whose neighbour
+along the edge changes as in revision B.
+
+13.6 Sign-off
+-------------
+
+The level is signed off by its own configuration, which includes its
+locked limits, at the following targets. The grade's own targets stay
+those of section 12.6.
+
+==============================  ================================================
+Target                          Limit
+==============================  ================================================
+Setup and hold                  met in ``func`` and ``shift`` at ss, tt and ff,
+                                on extracted parasitics with 5% OCV
+Port budgets                    those of section 13.2, held by sign-off's
+                                ``sdc`` check
+Clock insertion and skew        3.5 ns and 0.6 ns at every corner; port
+                                registers within 0.5 ns of their mean
+Throughput                      ``pixel_msps`` of 100 or more at
+                                ``+period_ns=10``
+Pins                            event pins on the lower third of the west edge
+                                in bus order; every other pin, the outline and
+                                the macros as in the grade
+Touched cells                   1,000 added or resized, 2,000 moved
+Static IR drop                  within 3% per rail, each memory at 6.7 mW
+DRC, LVS, antennas              clean
+Scan shift, reset               all eight chains flushed; no unknown control
+                                output after reset
+Cells and power                 reported against the grade's 24,626 cells and
+                                176.7 mW
 ==============================  ================================================

@@ -108,6 +108,14 @@ R15   466432d     release 1.4, clean     +0.780,   0         +0.122,   -        
                   open slew item         +0.303              +0.114                        433,164
 V2    fb3e20a     grade's models, one    -         -         -         -            -      -            ``models_v2.rst``
                   constraint left out
+G3    58bd558     GDS, grade at rev. B   +0.06     0         -         1 (adj.)     0      -            ``grade_g3.rst``
+                  budgets (routed,
+                  extracted, at 6.1 ns)
+G4    58bd558     grade sign-off,        +0.171    0         +0.090    1 (adj.)     0      430,303      ``grade_g4.rst``
+                  --record
+H1    4233d98     rev. B ECO on G3,      +0.165    0         +0.090    -            0      429,783      ``revb100_h1.rst``
+                  100 MHz, sign-off,
+                  --record
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
@@ -132,10 +140,16 @@ cell area of the routed design. R2, R6, R7, R8 and R11 to R15 are ``make signoff
 and R11 give revision A's figures first and revision B's second. R14
 gives A, B, A1 and B1 in that order, and R15 the grade after them.
 
-G0 to G2 are the 100 MHz grade at a ``clk`` period of 10.0 ns. G0 ran
+G0 to G4 are the 100 MHz grade at a ``clk`` period of 10.0 ns. G0 ran
 the grade's flow on revision A's netlist in a scratch work folder, so
 it carries no commit. G0's and G1's slacks are the router's estimate at
-global route with the built tree; G2's are sign-off's.
+global route with the built tree; G2's and G4's are sign-off's. G3's
+slack is the worst of the project's paths report at revision B's
+budgets on sign-off's extraction, the margin that the grade keeps for
+H1. G3 and G4 ran from the working tree whose build inputs were then
+committed as 55b8234 to 58bd558. H1 is revision B at 100 MHz, the ECO
+on G3's database; it reroutes only the touched nets, so no overflow is
+given.
 
 X1 timed release 1.0's layouts (R7's and B3's databases) with ``make
 views-check`` after the extraction fix; its slacks are that check's,
