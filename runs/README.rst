@@ -116,6 +116,12 @@ G4    58bd558     grade sign-off,        +0.171    0         +0.090    1 (adj.) 
 H1    4233d98     rev. B ECO on G3,      +0.165    0         +0.090    -            0      429,783      ``revb100_h1.rst``
                   100 MHz, sign-off,
                   --record
+R16   4233d98     release 1.5, clean     +0.780,   0         +0.122,   -            0      -            ``signoff_r16.rst``
+                  clone, --release; A,   +0.753,             +0.120,
+                  B, both 100 MHz        +0.606,             +0.122,
+                  levels pass, A1 and    +0.608,             +0.120,
+                  B1 fail on the open    +0.171,             +0.090,
+                  slew item              +0.165              +0.090
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
@@ -136,9 +142,10 @@ there is the global router's count of tracks over its adjusted capacity,
 with free tracks on every such edge, and DRC is the sign-off deck's
 count. T1 ran on a scratch copy of the layout scripts before they were
 committed, so it carries no commit. The area of R1 to R11 and B4 is sign-off's
-cell area of the routed design. R2, R6, R7, R8 and R11 to R15 are ``make signoff`` on a fresh clone, and R8
+cell area of the routed design. R2, R6, R7, R8 and R11 to R16 are ``make signoff`` on a fresh clone, and R8
 and R11 give revision A's figures first and revision B's second. R14
-gives A, B, A1 and B1 in that order, and R15 the grade after them.
+gives A, B, A1 and B1 in that order, R15 the grade after them, and R16
+the grade and revision B at 100 MHz after those.
 
 G0 to G4 are the 100 MHz grade at a ``clk`` period of 10.0 ns. G0 ran
 the grade's flow on revision A's netlist in a scratch work folder, so
