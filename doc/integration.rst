@@ -849,3 +849,416 @@ RTL change were not needed, so the level's RTL is the frozen RTL.
 * The partition carries no metal fill, so the top level fills around it.
 * Both revisions are delivered until the move of the capture block is
   approved.
+
+13 Results by level
+===================
+
+This section gives the targets of each level against its measured
+results. The figures of runs R10, B4, G4 and H1 are also in
+``runs/signoff.csv``, written by their ``--record``. Clock figures are
+measured on the same parasitics as sign-off's since release 1.1. Those
+of release 1.0 were measured on the layout tool's extraction, which gave
+up to 40 ps less insertion at ss (section 5).
+
+13.1 Revisions A and B
+----------------------
+
+Revisions A and B run at 90 MHz, each in both modes (``func``,
+``shift``) at the three corners on extracted parasitics with 5% OCV.
+Run R10, the whole sign-off of ``signoff/defect_detector.toml`` with
+``--record`` at commit 0d59ae7, ended in ``SIGNOFF PASS`` (29 passed),
+with the own checks passing. Run B4, the whole sign-off of
+``signoff/defect_detector_revb.toml`` with ``--record`` on revision B's
+ECO of R10's database, at the same commit, ended in ``SIGNOFF PASS``
+(30 passed). Run R11 rebuilt both revisions from synthesis on a fresh
+clone of release 1.1 (commit 9c9dcd4) and signed them off with
+``--release`` (29 and 30 passed), with every figure equal to R10's and
+B4's. The following table gives the targets of both revisions against
+the figures of R10 and B4, unless a cell names another run.
+
++--------------------------------+-----------------------+------------------------+------------------------+
+| Target                         | Limit                 | Revision A (R10,       | Revision B (B4,        |
+|                                |                       | 0d59ae7)               | 0d59ae7)               |
++================================+=======================+========================+========================+
+| Pixel rate (``pixel_msps``)    | 90 Mpixel/s or more   | 90.001                 | 90.001                 |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Record latency, no back-       | 24 cycles             | asserted on every      | same RTL               |
+| pressure                       |                       | record; 22 at most in  |                        |
+|                                |                       | the cases (bench,      |                        |
+|                                |                       | 559e27d)               |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Cells                          | about 24,000 (48,000  | 23,680 after           | same netlist and       |
+|                                | max)                  | synthesis, 490 spares  | spares                 |
+|                                |                       | added in layout        |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Spare cells                    | 1% to 3% of the cells | 490 in 26 clusters     | the same 490,          |
+|                                |                       | (2.1%)                 | untouched              |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Starting utilization over L    | 45%                   | 45.0%; 46.71% routed   | same outline           |
+|                                |                       | with the spares,       |                        |
+|                                |                       | 46.65% without, filler |                        |
+|                                |                       | and decap aside        |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Die area (goal)                | 8,630,000 um2 at most | 8,628,563 um2          | 8,628,563 um2          |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Outline, pins, pin order       | revision A's; B moves | -                      | event pins moved       |
+|                                | the event pins        |                        |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Port budgets, ``func``         | A: 4.4 ns, 5.0 ns; B: | met (``sdc``,          | met (``slack``;        |
+| (samples; event bus)           | 5.6 ns, 6.1 ns        | ``slack``)             | ``eco-budgets``)       |
++--------------------------------+-----------------------+------------------------+------------------------+
+| ``evt_ready`` at 6.1 ns, ss    | 0 ns or better        | +0.645 ns (layout      | +0.753 ns              |
+|                                |                       | margin only)           |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Setup, both modes, ss/tt/ff,   | 0 ns or better        | +0.780 ns (func, ss)   | +0.753 (func, ss)      |
+| extracted, 5% OCV              |                       |                        |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Hold, same                     | 0 ns or better        | +0.122 ns (ff)         | +0.120 (ff)            |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Insertion delay, clk           | 3.5 ns                | 3.399 ns ss, 1.946 ns  | 3.400 ns ss, 1.946 ns  |
+|                                |                       | tt, 1.302 ns ff        | tt, 1.302 ns ff        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Skew, clk                      | 0.6 ns                | 0.507 ns ss, 0.333 ns  | 0.507 ns ss, 0.334 ns  |
+|                                |                       | tt, 0.220 ns ff        | tt, 0.220 ns ff        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Insertion, skew, reg_clk       | 3.5 ns, 0.6 ns        | 3.113 ns, 0.017 ns ss  | 3.113 ns, 0.017 ns ss  |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Port register skew, clk        | 0.5 ns                | 0.295 ns ss (sign-off) | 0.295 ns ss (sign-off) |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Static IR drop                 | 3% per rail           | 0.115% VPWR, 0.054%    | 0.115% VPWR, 0.054%    |
+|                                |                       | VGND                   | VGND                   |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Power, workload, tt            | -                     | 158.6 mW               | 158.6 mW               |
++--------------------------------+-----------------------+------------------------+------------------------+
+| DRC, LVS, antennas             | clean                 | 0, clean, 0            | 0, clean, 0            |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Touched cells                  | 1,000 added or        | -                      | 72 added, 0 resized,   |
+|                                | resized, 2,000 moved  |                        | 66 moved (212 removed) |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Frozen items                   | logic, clock tree,    | -                      | unchanged (``frozen``, |
+|                                | macros, other pins    |                        | ``eco-check``)         |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Hand-off views against         | 10 ps                 | setup +0.780 ns, hold  | setup +0.754 ns, hold  |
+| sign-off                       |                       | +0.122 ns              | +0.121 ns              |
+|                                |                       | (``views-check``)      |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Liberty models against the     | 10 ps                 | 2.3 ps at ff; 11.6 ps  | 2.3 ps at ff; 11.2 ps  |
+| timer                          |                       | at ss, not met         | at ss, not met         |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Mutants                        | 26 of 30, 14 of 20    | 27 of 30, 18 of 20; 5  | same RTL               |
+|                                |                       | survivors, 4 proved to |                        |
+|                                |                       | change no output (M2,  |                        |
+|                                |                       | M3)                    |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Coverage                       | 90% lines and         | 100% lines, 99.0%      | 100% lines, 99.0%      |
+|                                | branches              | branches               | branches               |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Gate-level bench               | synthesized and       | 18 of 18 runs pass     | 18 of 18 runs pass     |
+|                                | routed                |                        |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Equivalence                    | proof                 | routed = synthesized   | routed = synthesized   |
+|                                |                       | (``equiv``); RTL =     | (``equiv``)            |
+|                                |                       | placed (checker, CI)   |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Scan shift, 8 chains           | flush every chain     | 914 x 7 + 123 flops, 0 | 914 x 7 + 123 flops, 0 |
+|                                |                       | wrong; 48 spare flops  | wrong                  |
+|                                |                       | off the chains         |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Reset from unknown             | no unknown control    | pass (routed netlist)  | pass (routed netlist)  |
+|                                | output                |                        |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+
+Revision A's row for ``evt_ready`` at 6.1 ns is the margin that its
+layout keeps for revision B (sign-off's slack check with revision B's
+budgets on R10's database). The own figures of revision B (scan shift,
+reset, clock figures, pin check, timing, budgets, spares) come from the
+targets of ``make signoff-revb-own`` on the database that B4 signed off.
+
+13.2 Metal revisions A1 and B1
+------------------------------
+
+Metal revision 1 is made in metal only on 20 spare cells, as revision A1
+on revision A's routed database and revision B1 on revision B's
+(section 10). Its occupancy tap misses the slew limit at ss, which stays
+open in ``signoff/pending``, so A1 and B1 are not signed off with
+``--release``.
+
+The following table gives the targets of metal revision 1 against the
+figures of run R14 (release 1.3, whole sign-off with ``--release`` and
+the own checks), with revisions A and B beside them.
+
++--------------------------------+--------------------------+--------------------------+
+| Target                         | A1 (R14)                 | B1 (R14)                 |
++================================+==========================+==========================+
+| Verdict with ``--release``     | ``SIGNOFF FAIL``: 29     | ``SIGNOFF FAIL``: 29     |
+|                                | passed, electrical       | passed, electrical       |
+|                                | failed (open slew item)  | failed (open slew item)  |
++--------------------------------+--------------------------+--------------------------+
+| Setup, both modes, 3 corners   | +0.606 ns (A: +0.780)    | +0.608 ns (B: +0.753)    |
++--------------------------------+--------------------------+--------------------------+
+| Hold, same                     | +0.122 ns (A: +0.122)    | +0.120 ns (B: +0.120)    |
++--------------------------------+--------------------------+--------------------------+
+| clk insertion, skew, ss        | 3.399 ns, 0.501 ns       | 3.400 ns, 0.502 ns       |
++--------------------------------+--------------------------+--------------------------+
+| clk at tt, ff                  | 1.946, 0.333; 1.302,     | 1.946, 0.334; 1.302,     |
+|                                | 0.218 ns                 | 0.219 ns                 |
++--------------------------------+--------------------------+--------------------------+
+| reg_clk insertion, skew, ss    | 3.113 ns, 0.017 ns       | 3.113 ns, 0.017 ns       |
++--------------------------------+--------------------------+--------------------------+
+| Port register skew             | 0.296 ns                 | 0.296 ns                 |
++--------------------------------+--------------------------+--------------------------+
+| Revision B's budgets           | -                        | met (``eco-budgets``)    |
++--------------------------------+--------------------------+--------------------------+
+| Cells added, removed, moved,   | 0, 0, 0, 0; 43 nets      | 0, 0, 0, 0; 44 nets      |
+| resized; nets rerouted         | rerouted                 | rerouted                 |
++--------------------------------+--------------------------+--------------------------+
+| Frozen base layers, pins,      | unchanged (``frozen``)   | unchanged (``frozen``)   |
+| order, outline, clock tree     |                          |                          |
++--------------------------------+--------------------------+--------------------------+
+| Slew, capacitance              | 0.810 ns on one net at   | 0.814 ns on one net at   |
+|                                | ss against 0.75, not met | ss against 0.75, not met |
++--------------------------------+--------------------------+--------------------------+
+| IR drop                        | 0.115%                   | 0.115%                   |
++--------------------------------+--------------------------+--------------------------+
+| Routed = patched synthesis     | ``equiv`` pass; 6,522    | ``equiv`` pass; 6,522    |
+|                                | registers (own check)    | registers (own check)    |
++--------------------------------+--------------------------+--------------------------+
+| Gate-level bench               | 24 of 24, bump trials    | 24 of 24, same           |
+|                                | of finding 39 included   |                          |
++--------------------------------+--------------------------+--------------------------+
+| Coverage, mutants (patched     | 100% lines, 99.0%        | same RTL                 |
+| RTL)                           | branches; 27 of 30 and   |                          |
+|                                | 18 of 20 (M4)            |                          |
++--------------------------------+--------------------------+--------------------------+
+| Scan shift                     | 8 chains, 915 on chain 4 | 8 chains, 915 on chain 4 |
++--------------------------------+--------------------------+--------------------------+
+| Reset from unknown             | pass (routed netlist)    | pass (routed netlist)    |
++--------------------------------+--------------------------+--------------------------+
+| Spare check                    | pass, 20 used, 0 retired | pass, 20 used, 0 retired |
++--------------------------------+--------------------------+--------------------------+
+| DRC, LVS, antennas             | 0, clean, 0              | 0, clean, 0              |
++--------------------------------+--------------------------+--------------------------+
+| Hand-off views against         | setup +0.606 ns, hold    | setup +0.608 ns, hold    |
+| sign-off (``views-check``)     | +0.122 ns                | +0.121 ns                |
++--------------------------------+--------------------------+--------------------------+
+| Liberty models at ss, ff       | 11.6 ps, not met; 2.3 ps | 11.2 ps, not met; 2.3 ps |
++--------------------------------+--------------------------+--------------------------+
+| Synthesized cells              | 23,708 (A: 23,680)       | same netlist             |
++--------------------------------+--------------------------+--------------------------+
+
+The views' figures come from ``make views-check`` and ``make
+views-models`` on the same DEFs (sections 2.3 and 2.4).
+
+.. image:: layout_a1.png
+   :width: 600
+
+The picture shows revision A1 (release 1.3, run R14's build) with the
+20 used spares in cyan: c03 beside the event FIFO, and c18, c19 and c20
+along the register bridge and the configuration registers.
+
+13.3 Levels at 100 MHz
+----------------------
+
+The following table gives the targets of the two levels at 100 MHz
+against the figures of runs G4 (the grade) and H1 (revision B at
+100 MHz), release 1.5. Both run ``clk`` at 10.0 ns in both modes at the
+three corners, on extracted parasitics with 5% OCV. Where the level's
+limit differs from the grade's, its cell gives it.
+
++--------------------------------+-----------------------+------------------------+------------------------+
+| Target                         | Limit                 | 100 MHz grade (G4)     | Revision B at 100 MHz  |
+|                                |                       |                        | (H1)                   |
++================================+=======================+========================+========================+
+| Pixel rate (``pixel_msps``)    | 100 Mpixel/s or more  | 100                    | 100                    |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Record latency, no back-       | 24 cycles             | same RTL and bench as  | same RTL and bench     |
+| pressure                       |                       | revision A             |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Cells                          | 48,000 max; compared  | 24,626 after synthesis | same netlist; 66       |
+|                                | with 24,626 (1.4)     | at 10 ns, 490 spares   | buffers added          |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Starting utilization over L    | 45%                   | 45.0%; 46.7% routed    | same outline           |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Die area (goal)                | 8,630,000 um2 at most | 8,628,563 um2          | 8,628,563 um2          |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Outline, pins, pin order       | grade: revision A's;  | unchanged (``frozen``  | event pins on the      |
+|                                | level: the grade's,   | against revision A)    | lower third of the     |
+|                                | event pins moved      |                        | west edge in order;    |
+|                                |                       |                        | others unchanged       |
+|                                |                       |                        | (``frozen``,           |
+|                                |                       |                        | ``eco-check``)         |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Port budgets, ``func``         | grade: 4.4 ns, 5.0    | met (``sdc``,          | met (``sdc`` with the  |
+| (samples; event bus)           | ns; level: 5.6 ns,    | ``slack``)             | level's limits,        |
+|                                | 6.1 ns                |                        | ``slack``,             |
+|                                |                       |                        | ``eco-budgets``)       |
++--------------------------------+-----------------------+------------------------+------------------------+
+| ``evt_ready`` at 6.1 ns, ss    | 0 ns or better; 3.95  | +0.060 ns, 3.51 ns     | +0.215 ns, 3.36 ns     |
+|                                | ns layout target      | inside (layout margin, | inside (paths report)  |
+|                                |                       | G3)                    |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Setup, both modes, ss/tt/ff    | 0 ns or better        | +0.171 ns (func, ss)   | +0.165 ns (func, ss)   |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Hold, same                     | 0 ns or better        | +0.090 ns (ff)         | +0.090 ns (ff)         |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Insertion delay, clk           | 3.5 ns                | 3.303 ns ss, 1.885 ns  | 3.303 ns ss, 1.885 ns  |
+|                                |                       | tt, 1.269 ns ff        | tt, 1.269 ns ff        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Skew, clk                      | 0.6 ns                | 0.362 ns ss, 0.236 ns  | 0.362 ns ss, 0.236 ns  |
+|                                |                       | tt, 0.164 ns ff        | tt, 0.164 ns ff        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Insertion, skew, reg_clk       | 3.5 ns, 0.6 ns        | 3.072 ns, 0.013 ns ss  | 3.072 ns, 0.013 ns ss  |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Port register skew, clk        | 0.5 ns                | 0.182 ns ss (sign-off) | 0.183 ns ss (sign-off) |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Static IR drop                 | 3% per rail, 6.7 mW a | 0.119% VPWR, 0.060%    | 0.119% VPWR, 0.060%    |
+|                                | memory                | VGND                   | VGND                   |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Power, workload, tt            | compared with 176.7   | 175.4 mW               | 175.4 mW               |
+|                                | mW (1.4)              |                        |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| DRC, LVS, antennas             | clean                 | 0, clean, 0            | 0, clean, 0            |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Touched cells                  | 1,000 added or        | -                      | 66 added, 0 resized,   |
+|                                | resized, 2,000 moved  |                        | 66 moved (168 removed) |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Hand-off views against         | 10 ps                 | setup +0.171 ns, hold  | setup +0.165 ns, hold  |
+| sign-off (``views-check``)     |                       | +0.090 ns              | +0.090 ns              |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Liberty models against the     | 10 ps                 | 2.4 ps at ff; 11.1 ps  | 2.4 ps at ff; 11.1 ps  |
+| timer                          |                       | at ss, not met         | at ss, not met         |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Mutants, coverage              | as revision A         | 27 of 30, 18 of 20;    | same RTL, same         |
+|                                |                       | 100% lines, 99.0%      | figures                |
+|                                |                       | branches               |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Gate-level bench               | synthesized and       | 18 of 18 runs pass at  | 18 of 18 runs pass at  |
+|                                | routed                | 10 ns                  | 10 ns                  |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Equivalence                    | proof                 | routed = synthesized   | routed = the grade's   |
+|                                |                       | (``equiv``); RTL =     | synthesis (``equiv``)  |
+|                                |                       | synthesized (checker,  |                        |
+|                                |                       | own check)             |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Scan shift, 8 chains           | flush every chain     | 914 x 7 + 123 flops, 0 | 914 x 7 + 123 flops, 0 |
+|                                |                       | wrong                  | wrong                  |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Reset from unknown             | no unknown control    | pass (routed netlist)  | pass (routed netlist)  |
+|                                | output                |                        |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+| Spare check                    | every register within | pass, farthest 421 um  | pass, none used        |
+|                                | 450 um of a cluster   |                        |                        |
++--------------------------------+-----------------------+------------------------+------------------------+
+
+The grade's own figures come from ``make signoff-100mhz-own`` and those
+of the level from ``make signoff-revb-100mhz-own`` on the databases that
+G4 and H1 signed off, with ``views-check`` and ``views-models`` on their
+views. The ``evt_ready`` rows are the project's paths report at 6.1 ns
+on sign-off's extraction (``make grade-paths``, ``make revb100-paths``).
+
+.. image:: layout_100mhz.png
+   :width: 600
+
+The picture shows the routed grade of run G3 (``make grade-final``): the
+same outline, memories and pins as revision A, with its own cells, tree
+and wiring.
+
+.. image:: layout_revb_100mhz.png
+   :width: 600
+
+The picture shows revision B at 100 MHz (run H1, ``make revb100-eco``):
+the grade's layout with the event pins and their wires on the lower
+third of the west edge.
+
+14 Release history
+==================
+
+The following table gives each release with its commit and its main
+figures, revision A first and revision B after the slash, or those of
+the levels that the release added or changed.
+
+=======  ==============  ===============  ===============  ====================  ====================================
+Release  Commit          Setup, func, ss  Hold, ff (ns)    clk insertion, skew   Content
+                         (ns)                              at ss (ns)
+=======  ==============  ===============  ===============  ====================  ====================================
+1.0      e6bbafb         +0.316 / +0.315  +0.113 / +0.112  3.341, 0.416 (3.381,  both revisions signed off (R7, B3,
+                                                           0.454 on sign-off's   R8, R9); views 191 ps pessimistic
+                                                           extraction, X1)
+1.1      9c9dcd4         +0.780 / +0.753  +0.122 / +0.120  3.399, 0.507          spare cells in both revisions; views
+                                                                                 and clock figures on sign-off's
+                                                                                 extraction (R10, B4, R11)
+1.2      0127ff3         +0.780 / +0.750  +0.122 / +0.120  3.399, 0.502          metal revision 1 (A1, B1) on 19
+                         (A1 / B1)        (A1 / B1)        (A1)                  spares, not signed off: one slew
+                                                                                 miss (E1, R12)
+1.3      6e6ba40         +0.606 / +0.608  +0.122 / +0.120  3.399, 0.501          tap remapped on 20 spares (E2),
+                         (A1 / B1)        (A1 / B1)        (A1)                  slew 0.810 / 0.814 ns, not signed
+                                                                                 off; views of A1 and B1; A and B
+                                                                                 as 1.1 (R14)
+1.4      466432d         +0.303           +0.114           3.334, 0.475          speed grade at 100 MHz, signed off
+                         (grade)          (grade)          (grade)               (G1, G2, R15); A, B, A1 and B1 as
+                                                                                 1.3
+1.5      4233d98         +0.171 / +0.165  +0.090 / +0.090  3.303, 0.362          revision B at 100 MHz, the ECO on
+                         (grade / level)  (grade / level)  (both)                the grade closed at revision B's
+                                                                                 budgets, both signed off (G3, G4,
+                                                                                 H1, R16); A, B, A1 and B1 as 1.4
+=======  ==============  ===============  ===============  ====================  ====================================
+
+Release 1.5 is commit 4233d98. It adds revision B at 100 MHz, the level
+``defect_detector_revb_100mhz``: revision B's I/O ECO run on the 100 MHz
+grade's routed database, with revision B's event pins, pin order and
+budgets at 10.0 ns (``doc/spec.rst``, section 13). To make it, the
+grade's own layout is now closed at revision B's budgets, as revision
+A's is at 90 MHz, and the grade is signed off again. The level has its
+own constraints per mode and sign-off configuration with its locked
+limits, and shares the grade's design file. Revisions A, B, A1 and B1
+keep their DEFs.
+
+* The grade: run G3 closed its layout at revision B's budgets. The
+  ``evt_ready`` path, which needed 4.37 ns inside the block on the
+  layout of release 1.4 against the 3.57 ns that revision B leaves at
+  10 ns, needs 3.51 ns, within the 3.95 ns target. It was the first of
+  three planned attempts, so the FIFO output stage rewrite and useful
+  skew were not made and the RTL stays frozen. Run G4, its whole
+  sign-off at its own limits with ``--record``, ended in ``SIGNOFF
+  PASS`` (30 passed), with setup +0.171 ns at ss, hold +0.090 ns at ff
+  and 100 Mpixel/s. Its DEF is now
+  ``e7d658c87e46a2b977086b7fda452c3f``.
+* Revision B at 100 MHz: run H1, the ECO on G3's database and the
+  level's whole sign-off with ``--record``, ended in ``SIGNOFF PASS``
+  (30 passed), with setup +0.165 ns at ss, hold +0.090 ns at ff,
+  ``evt_ready`` at +0.215 ns, 66 cells added and 66 moved against the
+  grade, and every own check passing.
+* Release: run R16, ``make -j2 -O -k signoff SIGNOFF_FLAGS=--release``
+  on a fresh clone of 4233d98, rebuilt all six levels and gave
+  ``SIGNOFF PASS`` for revision A (30 passed), revision B (31), the
+  grade (31) and revision B at 100 MHz (31), and ``SIGNOFF FAIL`` for A1
+  and B1 (30 passed each), which fail only on the open slew item of the
+  occupancy tap. Every own check passed on all six. The DEFs of A, B, A1
+  and B1 equal release 1.4's by MD5, the grade's equals G4's and the
+  level's H1's. The run took 79 minutes, in two lanes of seven cores,
+  with a peak of 30.7 GB in use.
+
+Release 1.4 (commit 466432d) added the speed grade at 100 MHz, the level
+``defect_detector_100mhz``: revision A's RTL, outline, pins, pin order,
+scan chains and latencies, with ``clk`` closed at 10.0 ns
+(``doc/spec.rst``, section 12), signed off in runs G2 and R15.
+
+Release 1.3 (commit 6e6ba40) remapped the tap of metal revision 1 on the
+FIFO's occupancy net (run E2). Metal revision 1 is ``STATUS`` bit 7
+``fifo_full`` and the ``REVISION`` register at 0x02 (``doc/spec.rst``,
+section 11), made in metal only on 20 spare cells, as revision A1 on
+revision A's routed database and revision B1 on revision B's. Its tap
+misses the slew limit at ss (0.810 and 0.814 ns against 0.75 ns), which
+stays open in ``signoff/pending``, so A1 and B1 are not signed off with
+``--release`` (run R14).
+
+Release 1.2 (commit 0127ff3) added metal revision 1 on 19 spares (runs
+E1, R12). Release 1.1 (commit 9c9dcd4) added the spare cells and gave
+the hand-off views and the clock figures the parasitics of sign-off's
+own extraction (run X1). It was signed off in runs R10 and B4 and, from
+a fresh clone, R11.
+
+Release 1.0 builds from its own commit: after R11 a fresh clone of
+e6bbafb reached GDS and gave R7's clock figures (``runs/signoff_r11.rst``,
+section 5); its sign-off was not run again. Its documents there give
+its figures.

@@ -75,8 +75,12 @@ The command ended::
 
 The ``equiv`` and ``rtl`` checks passed with the spares present, with no
 entry for them in the configuration. The ``rtl`` check rests 918 of
-20,251 compare points on random simulation. The worst setup path (func,
-ss) and the worst hold path (ff, both modes alike) were these::
+20,251 compare points on random simulation. The global router ended
+with 27 tracks over its adjusted capacity on 25 edges (11 on 10 edges in
+R7, before the spares), all with free tracks, the tightest at the mouth
+of the channel between ``u_row4`` and ``u_row5``. Detailed routing was
+clean. The worst setup path (func, ss) and the worst hold path (ff,
+both modes alike) were these::
 
     u_noise_estimator.group_zero9 -> u_noise_estimator.group_slot[2].group_column[15]   0.7804   slack (MET)
     u_resampler.prev_low_s3[14] -> u_resampler.prev_arc_s4[17]                            0.1218   slack (MET)
