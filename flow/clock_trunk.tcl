@@ -17,6 +17,16 @@ set ::branch_gates   6
 set ::repeater_span  1300.0
 set ::fan_chains     8
 
+# A level with an outline of its own may set the group size, the span
+# and the root's place in um (CLOCK_TAP_SINKS, CLOCK_REPEATER_SPAN,
+# CLOCK_ROOT); the root otherwise stands beside the pin
+if {[info exists ::env(CLOCK_TAP_SINKS)] && $::env(CLOCK_TAP_SINKS) ne ""} {
+    set ::tap_sinks $::env(CLOCK_TAP_SINKS)
+}
+if {[info exists ::env(CLOCK_REPEATER_SPAN)] && $::env(CLOCK_REPEATER_SPAN) ne ""} {
+    set ::repeater_span $::env(CLOCK_REPEATER_SPAN)
+}
+
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------
@@ -237,9 +247,32 @@ foreach iterm $gates {
 
 # Each branch: its sinks, the point its last repeater drives them from,
 # and whether the builder grows a tree below it
+# A memory clock pin far from the centre of its group, such as a
+# previous-turn bank's write clock on the outer edge, would make that
+# group's tree the deepest; it gets a chain of its own that ends at the
+# pin (CLOCK_MEMORY_REACH in um, off when unset)
 set branches {}
 set tree_nets {}
+set memory_reach ""
+if {[info exists ::env(CLOCK_MEMORY_REACH)] && $::env(CLOCK_MEMORY_REACH) ne ""} {
+    set memory_reach [dbu $::env(CLOCK_MEMORY_REACH)]
+}
 foreach group $groups centre $centres gate_group $gate_groups {
+    if {$memory_reach ne ""} {
+        lassign $centre cx cy
+        set kept {}
+        foreach iterm $group {
+            lassign [sink_point $iterm] x y
+            if {[[[$iterm getInst] getMaster] getType] eq "BLOCK" && abs($x - $cx) + abs($y - $cy) > $memory_reach} {
+                lappend branches [list [list $iterm] [list $x $y] direct]
+                puts [format "clock trunk: %s/%s on a chain of its own, %.0f um from its group" \
+                    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [microns [expr {abs($x - $cx) + abs($y - $cy)}]]]
+            } else {
+                lappend kept $iterm
+            }
+        }
+        set group $kept
+    }
     lappend branches [list $group $centre tree]
     if {$gate_group eq {}} {
         continue
@@ -267,6 +300,11 @@ set pin_box [[lindex [$trunk_port getBPins] 0] getBBox]
 set core    [$block getCoreArea]
 set root_x  [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [dbu 10])}]
 set root_y  [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [dbu 10])}]
+if {[info exists ::env(CLOCK_ROOT)] && $::env(CLOCK_ROOT) ne ""} {
+    lassign $::env(CLOCK_ROOT) x y
+    set root_x [dbu $x]
+    set root_y [dbu $y]
+}
 
 set fans [expr {int(ceil(double([llength $branches]) / $::fan_chains))}]
 set fan_nets {}

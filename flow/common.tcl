@@ -17,15 +17,20 @@ proc microns {value} {
 # Outline
 # ------------------------------------------------------------
 
-# Inner corner of the L, the vertex off the bounding box
+# Inner corner of the L, the vertex off the bounding box. A rectangle
+# has a notch of no size at its north-east corner.
 proc die_notch_corner {} {
-    set block [ord::get_db_block]
-    set die   [$block getDieArea]
-    foreach point [[$block getDieAreaPolygon] getPoints] {
+    set block  [ord::get_db_block]
+    set die    [$block getDieArea]
+    set points [[$block getDieAreaPolygon] getPoints]
+    foreach point $points {
         lassign $point x y
         if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
             return [list $x $y]
         }
+    }
+    if {[llength [lsort -unique $points]] == 4} {
+        return [list [$die xMax] [$die yMax]]
     }
     error "die outline has no inner corner"
 }

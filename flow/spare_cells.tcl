@@ -3,14 +3,20 @@
 # ------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] spare_plan.tcl]
+# A level with an outline of its own names its plan in SPARE_PLAN
+if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
+    source $::env(SPARE_PLAN)
+} else {
+    source [file join [file dirname [info script]] spare_plan.tcl]
+}
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-# Clusters stand this far from macros, and from the notch's inner corner
-set macro_clearance 30
-set notch_clearance 150
+# Clusters stand this far from macros, and from the notch's inner corner,
+# unless the plan sets its own
+set macro_clearance [expr {[info exists ::spare_macro_clearance] ? $::spare_macro_clearance : 30}]
+set notch_clearance [expr {[info exists ::spare_notch_clearance] ? $::spare_notch_clearance : 150}]
 set row_length      32
 
 # ------------------------------------------------------------
@@ -149,6 +155,37 @@ foreach {cluster x y flops} $::spare_clusters {
     dict incr counts $::spare_tie
 }
 
+# ------------------------------------------------------------
+# Single buffers for the reach of a tap
+# ------------------------------------------------------------
+
+# Each with a tie cell of its own on its right, one site apart
+set singles {}
+if {[info exists ::spare_reach]} {
+    set singles [spare_single_places $block]
+    set buffer_master [$db findMaster sky130_fd_sc_hd__$::spare_single]
+    set tie_master    [$db findMaster $::spare_tie]
+    set buffer_width  [$buffer_master getWidth]
+    foreach place $singles {
+        lassign $place name x y
+        set buffer [odb::dbInst_create $block $buffer_master spare_${name}_$::spare_single]
+        set tie    [odb::dbInst_create $block $tie_master [spare_tie_name $name]]
+        set low    [odb::dbNet_create $block spare_${name}_lo]
+        connect $tie LO $low
+        connect $buffer A $low
+
+        set left   [expr {[dbu $x] - $buffer_width / 2}]
+        set bottom [expr {[dbu $y] - $row_height / 2}]
+        $buffer setLocation $left $bottom
+        $tie setLocation [expr {$left + $buffer_width + $site_width}] $bottom
+        foreach inst [list $buffer $tie] {
+            $inst setPlacementStatus PLACED
+            $inst setDoNotTouch 1
+        }
+        $low setDoNotTouch 1
+    }
+}
+
 # Gates, ties and tie nets keep out of repair and resizing; the flops
 # stay free for the tree builder
 foreach {cluster x y flops} $::spare_clusters {
@@ -167,4 +204,7 @@ global_connect
 puts "spares: $inserted spares and [expr {[llength $::spare_clusters] / 4}] tie cells in [expr {[llength $::spare_clusters] / 4}] clusters"
 dict for {master count} $counts {
     puts [format "spares: %-28s %4d" $master $count]
+}
+if {[info exists ::spare_reach]} {
+    puts "spares: [llength $singles] single $::spare_single spares, each with its own tie cell, for a reach of $::spare_reach um"
 }
