@@ -21,9 +21,11 @@ PLATFORM_DIR  := $(FLOW_HOME)/platforms/sky130hd
 FLOW_LEFS      = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                  $(FLOW_VIEWS)/$(SRAM_NAME).lef
 
+# A level with an outline of its own adds its scripts in FLOW_EXTRA_SOURCES
+FLOW_EXTRA_SOURCES ?=
 FLOW_SOURCES  := $(FLOW_CONFIG) $(addprefix $(CURDIR)/flow/, \
     outline.tcl common.tcl macros.tcl tapcell.tcl pdn.tcl pins.tcl scan_insert.tcl event_region.tcl scan_stitch.tcl \
-    notch_clear.tcl)
+    notch_clear.tcl) $(FLOW_EXTRA_SOURCES)
 
 # The stock flow runs on laypnr; synthesis comes from gatesyn, so the
 # flow starts from a copy of its netlist and never calls Yosys.
@@ -40,7 +42,7 @@ FLOW_STEPS = do-1_synth \
     do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 .PHONY: flow-place flow-cts flow-grt flow-route flow-final flow-clock flow-clock-branches flow-check flow-views flow-clean \
-        flow-spares flow-spares-fault
+        flow-spares flow-spares-fault flow-spares-reach-fault
 
 flow-place: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_REPORTS)/3_3_place_gp.png
 
@@ -94,7 +96,7 @@ $(FLOW_REPORTS)/3_3_place_gp.png: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_VIEWS)
 # reruns its stage and those after it.
 FLOW_CLOSURE  := $(CURDIR)/flow/closure.mk
 PLACE_HOOKS   := $(addprefix $(CURDIR)/flow/, place_hooks.tcl region_release.tcl spare_cells.tcl spare_plan.tcl register_reach.tcl \
-    common.tcl tie_padding.tcl)
+    common.tcl tie_padding.tcl) $(SPARE_PLAN)
 CTS_HOOKS     := $(addprefix $(CURDIR)/flow/, tie_padding.tcl clock_trunk.tcl clock_balance.tcl post_cts.tcl)
 ROUTE_HOOKS   := $(addprefix $(CURDIR)/flow/, route_layers.tcl antenna_repair.tcl)
 
@@ -205,7 +207,7 @@ flow-clock-branches: $(CLOCK_SPEF_DIR)/rc_ss_100C_1v60.spef
 SPARES_DB ?= $(FLOW_RESULTS)/6_final.odb
 
 flow-spares: $(SPARES_DB)
-	@FLOW_DB=$(SPARES_DB) SPARES_CHANGE=$(SPARES_CHANGE) $(LAYPNR) -exit $(CURDIR)/flow/check_spares.tcl > $(basename $(SPARES_DB)).spares.rpt 2>&1; \
+	@FLOW_DB=$(SPARES_DB) SPARES_CHANGE=$(SPARES_CHANGE) SPARE_PLAN=$(SPARE_PLAN) $(LAYPNR) -exit $(CURDIR)/flow/check_spares.tcl > $(basename $(SPARES_DB)).spares.rpt 2>&1; \
 	status=$$?; \
 	grep -E '^(FAIL|spares)' $(basename $(SPARES_DB)).spares.rpt || echo "spares-check: no verdict"; \
 	exit $$status
@@ -227,15 +229,35 @@ flow-spares-fault: $(SPARES_DB) tests/cases/spares_fault.tcl
 	done; \
 	echo "flow-spares-fault: the check failed on all four faults"
 
+# The reach check on a scratch copy with the single spare buffers near
+# one drive-1 gate removed must fail on that gate and on those buffers
+SPARES_REACH_FAULT_DB = $(FLOW_WORK)/spares_reach_fault/6_final.odb
+
+flow-spares-reach-fault: $(SPARES_DB) tests/cases/spares_reach_fault.tcl
+	@mkdir -p $(dir $(SPARES_REACH_FAULT_DB))
+	@FLOW_DB=$(SPARES_DB) FAULT_DB=$(SPARES_REACH_FAULT_DB) SPARE_PLAN=$(SPARE_PLAN) \
+	    $(LAYPNR) -exit tests/cases/spares_reach_fault.tcl \
+	    > $(dir $(SPARES_REACH_FAULT_DB))/fault.log 2>&1 || { tail -n 20 $(dir $(SPARES_REACH_FAULT_DB))/fault.log; exit 1; }
+	@if $(MAKE) --no-print-directory flow-spares SPARES_DB=$(SPARES_REACH_FAULT_DB); then \
+	    echo "flow-spares-reach-fault: the check passed a damaged database"; exit 1; fi
+	@report=$(basename $(SPARES_REACH_FAULT_DB)).spares.rpt; \
+	gate=$$(sed -n 's/^spares_reach_fault: .* of \([^ ]*\)$$/\1/p' $(dir $(SPARES_REACH_FAULT_DB))/fault.log); \
+	test -n "$$gate" || { echo "flow-spares-reach-fault: no gate named in the fault log"; exit 1; }; \
+	grep -qF "FAIL $$gate (" $$report || { echo "flow-spares-reach-fault: no reach finding on $$gate"; exit 1; }; \
+	grep -q '^FAIL spare_r[0-9]*_buf_2: removed' $$report || { echo "flow-spares-reach-fault: no finding on a removed buffer"; exit 1; }; \
+	echo "flow-spares-reach-fault: the check failed on $$gate and on the removed buffers"
+
 # ------------------------------------------------------------
 # Floorplan and scan check
 # ------------------------------------------------------------
 
-FLOW_CHECK_INPUT ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOW_CHECK_INPUT  ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOW_CHECK_SCRIPT ?= $(CURDIR)/flow/check_floorplan.tcl
 
 flow-check: $(FLOW_CHECK_INPUT)
 	FLOW_DB=$(FLOW_CHECK_INPUT) FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl FLOW_LEFS="$(FLOW_LEFS)" \
-	$(LAYPNR) -exit $(CURDIR)/flow/check_floorplan.tcl
+	SYNTH_COUNTS=$(SYNTH_DIR)/counts.txt \
+	$(LAYPNR) -exit $(FLOW_CHECK_SCRIPT)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
