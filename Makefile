@@ -83,13 +83,16 @@ early: $(FLOW_RESULTS)/3_3_place_gp.def
 # routed database. Metal revisions A1 and B1 follow, each on its own
 # revision's routed database (tools/metal.mk). The 100 MHz grade and
 # revision B at 100 MHz, the same ECO on the grade's routed database,
-# are built in the grade's folder (tools/grade.mk).
+# are built in the grade's folder (tools/grade.mk). Revision C, the
+# rectangular outline with metal revision 1 in base logic, is a layout
+# of its own from synthesis (tools/revc.mk).
 ROUTED_SIM_DIR = build/sims-routed
 REVB_SIM_DIR   = build/sims-revb
 
-# The six levels are independent once every database is built. make
-# -j2 -O signoff runs them in two lanes side by side, A, A1 and the
-# 100 MHz grade in one, B, B1 and revision B at 100 MHz in the other,
+# The seven levels are independent once every database is built. make
+# -j2 -O signoff runs them in two lanes side by side, A, A1, the 100 MHz
+# grade and revision C in one, B, B1 and revision B at 100 MHz in the
+# other,
 # each lane on a core set of its own, which also fixes the thread counts
 # that the tools take from it. A level's sign-off starts all its checks
 # at once, and its IR drop session alone takes about 9 GiB, so lane B
@@ -109,6 +112,7 @@ signoff-build:
 	$(MAKE) --no-print-directory -j1 metal m1-synth m1-src
 	$(MAKE) --no-print-directory -j1 grade-final
 	$(MAKE) --no-print-directory -j1 revb100-eco
+	$(MAKE) --no-print-directory -j1 revc-final
 
 # A level's own checks, then its sign-off, which runs even if a check
 # failed. $(1): level, $(2): own checks, $(3): sign-off, $(4): cores
@@ -125,13 +129,15 @@ $(eval $(call signoff_level,b,signoff-revb-own,signoff-revb-run,$(SIGNOFF_CORES_
 $(eval $(call signoff_level,b1,signoff-b1-own,signoff-b1-run,$(SIGNOFF_CORES_B)))
 $(eval $(call signoff_level,100mhz,signoff-100mhz-own,signoff-100mhz-run,$(SIGNOFF_CORES_A)))
 $(eval $(call signoff_level,revb-100mhz,signoff-revb-100mhz-own,signoff-revb-100mhz-run,$(SIGNOFF_CORES_B)))
+$(eval $(call signoff_level,revc,signoff-revc-own,signoff-revc-run,$(SIGNOFF_CORES_A)))
 
 # A lane's later levels run even if an earlier one failed
 .PHONY: signoff-lane-a signoff-lane-b
 signoff-lane-a: signoff-build
 	$(MAKE) --no-print-directory -j1 signoff-a; first=$$?; \
 	$(MAKE) --no-print-directory -j1 signoff-a1; second=$$?; \
-	$(MAKE) --no-print-directory -j1 signoff-100mhz && exit $$(( first || second ))
+	$(MAKE) --no-print-directory -j1 signoff-100mhz; third=$$?; \
+	$(MAKE) --no-print-directory -j1 signoff-revc && exit $$(( first || second || third ))
 
 signoff-lane-b: signoff-build
 	sleep $(SIGNOFF_LANE_B_DELAY)
@@ -201,7 +207,7 @@ m1-function: m1-src
 # ------------------------------------------------------------
 
 ci: check-cases model-test function m1-bench place check-place equivalence sim-scan sim-xcheck early ci-grade \
-    ci-revb-100mhz
+    ci-revb-100mhz ci-revc
 
 # The 100 MHz grade: its bench at 10 ns, and its placement with the
 # floorplan and scan check, equivalence and the early sign-off
@@ -222,6 +228,17 @@ ci-revb-100mhz:
 	$(MAKE) --no-print-directory revb100-check
 	$(MAKE) --no-print-directory revb100-constraints
 	$(MAKE) --no-print-directory revb100-early
+
+# Revision C: its placement, the floorplan check and its failure on a
+# damaged copy, the constraints in both modes, equivalence of the placed
+# netlist to the patched RTL and the early sign-off
+.PHONY: ci-revc
+ci-revc:
+	$(MAKE) --no-print-directory revc-place
+	$(MAKE) --no-print-directory revc-check-place
+	$(MAKE) --no-print-directory revc-check-fault
+	$(MAKE) --no-print-directory revc-equivalence
+	$(MAKE) --no-print-directory revc-early
 
 clean:
 	rm -rf build/*
