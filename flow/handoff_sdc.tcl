@@ -306,6 +306,7 @@ set titles {
     revB1       "revision B1"
     100mhz      "the 100 MHz grade"
     revb_100mhz "revision B at 100 MHz"
+    revc        "revision C"
 }
 if {![dict exists $titles $revision]} {
     error "no title for revision $revision"
