@@ -319,3 +319,45 @@ against 3.57 ns on the grade's first layout), revision B's path at 10 ns
 hold and removal at ff with skew at its ceiling, the modes of every
 period and budget, the first-match order of the budgets, memory power,
 IR drop, throughput, die area, the cell ceiling and the layers.
+
+8 Review of revision C
+======================
+
+The plan of revision C, the rectangular outline with metal revision 1
+in base logic (specification, section 14), was reviewed against the
+requirements, the plan and the memory's kit view, with the records of
+revision A. Three faults were shown. The specification was written with
+each fixed, and the following table gives the test or run that covers
+it. Run C1 is the outline trial through clock-tree synthesis and global
+route (``runs/revc_c1.rst``), and run C2 the level's layout and
+sign-off (``runs/revc_c2.rst``).
+
+===  ======================================================  ========  ===========================================  ======================================
+No.  Failing case                                            Severity  Fix                                          Covered by
+===  ======================================================  ========  ===========================================  ======================================
+56   The clock's reach was counted from a root in the        High      Reach counts from the pin, which stands      the trial's clock figures at ss by
+     middle of the channel. Insertion counts from the pin,             over the gap nearest the middle with the     the own clock script, three
+     which stands over a gap about 0.26 mm off the middle,             root at that gap's mouth; end memories'      arrangements (C1); the level's own
+     so the longest path is about 3.7 mm, and revision A               clock pins face the middle; the FIFO stands  clock figures at every corner after
+     measured 3.40 ns at about 2.5 mm against an estimate              toward the middle; the outline is fixed      routing (C2)
+     of 2.7 ns: about 4 ns against 3.5 ns                              only after a trial, and 3.5 ns stays
+57   A die of 4,050 x 1,470 um did not hold its parts: the   High      The outline is built from its parts,         the level's floorplan check in CI and
+     column, five memories and four gaps take 4,065.5 um,              4,106.88 x 1,455.00 um (section 14.2), and   its failure on a die 20 um narrower;
+     so the east memories would stand past the edge whose              the floorplan check asserts that the parts   sign-off's ``die_area_um2`` goal (C2)
+     port-1 pins need 20 um of rows, and a 40 um strip                 sum to the outline
+     makes it 6.035 mm2, over 6.0 mm2
+58   No rectangle of 5.6 mm2 or more fits inside the L (the  Medium    A new slot of at most 4,200 x 1,500 um, of   the level's floorplan check in CI
+     largest is 2,342.6 x 2,401.8 um), and the planned die             which the level uses at most 6.0 mm2; the
+     is about 500 um wider than the L's bounding box, so               specification gives the outline and its
+     the top level cannot take the L's room back                       place in the slot
+===  ======================================================  ========  ===========================================  ======================================
+
+Also checked and found sound: the inside budgets (5.18 ns for the
+samples, 4.68 ns for the event bus, 5.0 ns for chains 0 to 6), the
+channel height, utilization of 54 to 56% with macros counted, the pin
+counts against the edges (95 on the upper west half, 66 on the lower
+third, 15 on the east middle third), the load on the gaps, the read
+port of the previous-turn banks facing the channel when mirrored, the
+``evt_ready`` path against 4.68 ns, the spare reach rule against metal
+revision 1's 133 um miss, and the patched RTL with ``fifo_full`` as a
+scan flip-flop.

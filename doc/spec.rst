@@ -1264,3 +1264,199 @@ Scan shift, reset               all eight chains flushed; no unknown control
 Cells and power                 reported against the grade's 24,626 cells and
                                 176.7 mW
 ==============================  ================================================
+
+14 Revision C
+=============
+
+14.1 Purpose
+------------
+
+Revision C is the next base-layer revision of the partition, for a top
+level in which the capture block has left the notch. The partition gets
+a rectangular slot of at most 4,200 x 1,500 um and must use at most
+6.0 mm2 of it, against 8.63 mm2 for the L's bounding box and 7.29 mm2
+for the L. No rectangle of 5.6 mm2 or more fits inside the L, so the
+slot is a new place in the top level's floorplan. Revision C is a new
+layout from synthesis at 11.111 ns with revision B's budgets, not an
+ECO. Revisions A, B, A1, B1 and both 100 MHz levels are not changed.
+
+Metal revision 1 becomes base logic. Revision C synthesizes the frozen
+RTL with the patch of section 11 applied to a copy, so ``STATUS`` bit 7
+``fifo_full`` is an ordinary scan flip-flop in a chain and ``REVISION``
+reads 0x00000001 from ordinary cells. The occupancy tap of section 10.7
+does not exist. ``KCOLS`` stays 7.
+
+14.2 Outline
+------------
+
+The outline is built from its parts. Ten memories of 683.1 x 416.54 um
+stand in two rows of five. Across, a west logic column, the five
+memories, four gaps and an east strip sum to the width. Up, a south
+strip, two memories, the detector channel and a north strip sum to the
+height. Widths are whole sites of 0.46 um, and each memory row's top
+edge lies 0.8 um above a multiple of the 6.9 um track period, as the
+memories' side pins need (section 6). The strips and the channel are
+set so that both rows land on that grid.
+
+The following table gives the parts and the outline.
+
+=====================================  ==============
+Part                                   Size (um)
+=====================================  ==============
+West logic column                      250.24
+Memory width (five)                    683.10
+Gap between memories (four)            100.28
+East strip                             40.02
+Die width                              4,106.88
+South strip                            39.66
+Memory height (two)                    416.54
+Detector channel                       542.56
+North strip                            39.70
+Die height                             1,455.00
+Die area                               5,975,510 um2
+Core (margins of 10.12 and 10.88 um)   4,086.64 x 1,430.72
+=====================================  ==============
+
+The die stands in the slot's south-west corner, with 93.12 um of the
+slot's width and 45.00 um of its height left to the top level. The
+aspect ratio is 2.82. Utilization is counted as revision A's 45% is,
+synthesized cells, taps and macros over the core: (308,963 + 46,017 +
+2,845,385) um2 over 5,846,838 um2 is 54.7%, against at least 54%.
+
+14.3 Floorplan and pins
+-----------------------
+
+The data flow runs from east to west. The previous-turn banks stand at
+the east end of both rows, read port toward the channel and write port
+toward the edge strip, beside the resampler. The six row-buffer and two
+noise-state memories face the channel with port 0, as in the L. Every
+memory's ``clk0`` pin faces the gap that holds the ``clk`` pin. Soft
+blockages keep global placement out of the gaps, and each memory keeps
+a 10 um halo.
+
+The following table gives the memory order from west to east.
+
+===========  ===============  ===============  ==================================
+Column       North row        South row        Orientation (north, south)
+===========  ===============  ===============  ==================================
+1            ``u_row3``       ``u_row0``       MY, R180
+2            ``u_row4``       ``u_row1``       MY, R180
+3            ``u_row5``       ``u_row2``       R0, MX
+4            ``u_noise1``     ``u_noise0``     R0, MX
+5            ``u_prev_odd``   ``u_prev_even``  MX, R0
+===========  ===============  ===============  ==================================
+
+The pins are placed by interface, as the following table gives.
+
+========================================  =========================================================
+Ports                                     Place
+========================================  =========================================================
+``clk``, ``rst_n``                        north edge, over the gap between columns 2 and 3
+``smp_*`` (15)                            east edge, centred on the middle third
+``evt_ready``, ``evt_valid``,             west edge, lower third, from 150 um up in revision B's
+``evt_data[63:0]``                        order (``evt_ready`` lowest), 2.72 um pitch
+``reg_*``, ``scan_*`` (95)                west edge, upper half, ending 40 um below the top
+========================================  =========================================================
+
+The FIFO and the logic that serves only it are guided to a region of
+the channel west of the clock gap and within 2 mm of the ``clk`` pin,
+and repeaters carry the event bus to the west edge. The west column
+holds the register bridge, the ``reg_clk`` tree and chain 7.
+
+14.4 Clock
+----------
+
+Insertion counts from the pin. The ``clk`` trunk starts at the mouth of
+the clock gap on the channel (1,766.86, 980.00 um), so that one wire
+runs down the gap from the pin. From there a chain of ``clkbuf_16``
+repeaters, one every 2 mm at most, runs to each tap group of about 150
+registers, and the tree builder grows the trees below the taps. A
+memory clock pin more than 300 um from the centre of its group gets a
+chain of its own that ends at the pin. Branches that arrive early are
+padded to the latest one, as in section 8.
+
+The arrangement was settled by a trial through clock-tree synthesis and
+global route, measured at ss on the placement estimate by the
+project's clock script. The floorplan, outline and pins were those
+above in every arrangement, and the clock structure changed. The
+following table gives the three arrangements.
+
+============================  ==============  ==============  ==============
+Figure                        1               2               3
+============================  ==============  ==============  ==============
+Root                          at the pin      gap mouth       gap mouth
+Repeater span (um)            1,300           2,000           2,000
+Registers per tap group       250             150             150
+Memory pins on own chains     none            none            14
+Branches, repeaters           32, 81          45, 90          59, 124
+``clk`` insertion, ss (ns)    3.536           3.498           3.406
+Skew (ns)                     0.362           0.302           0.287
+Port registers to mean (ns)   0.189           0.148           0.158
+Global route overflow         0               0               0
+============================  ==============  ==============  ==============
+
+Arrangement 3 is used. It meets the 3.5 ns limit and stops short of the
+3.3 ns goal of the trial. Every path from the pin passes the port, a fan
+at the root, two or three trunk repeaters and two or three levels of
+tree, each 0.3 to 0.55 ns at ss, and the balance pads the branches near
+the root up to the latest one. In the rectangle the far sinks are about
+2.5 mm from the root along the channel, against 2.5 mm from the pin in
+the L, so the tree keeps revision A's depth.
+
+14.5 Budgets
+------------
+
+The budgets are revision B's at 11.111 ns (section 9). The samples have
+5.6 ns outside and 5.18 ns inside, the event outputs and ``evt_ready``
+6.1 ns outside and 4.68 ns inside, the register port and chain 7 18 ns
+on ``reg_clk``, and chains 0 to 6 5.0 ns outside on ``clk``. Scan shift
+runs at 40 ns with 18 ns on every port. The crossings and every
+exception are those of revision A.
+
+14.6 Spare cells
+----------------
+
+The clusters of section 10 keep their mix, at new places: one about
+every 300 um along the channel and one within 85 um of each gap, five
+in each edge strip, two in the east strip and four in the west column,
+29 in all. Every row lies within 436 um of a cluster centre, so every
+register is within the 450 um reach of section 10.2 without being
+moved after placement. Spare ``clk`` flops stand only in clusters
+within 2.5 mm of the ``clk`` pin.
+
+Revision C takes the first rule of section 10.7. Single spare buffers
+(``buf_2``, each with its own tie cell) stand on a lattice generated by
+steps of (2r, 0) and (r, r) with r = 80 um, which covers the plane
+within r in Manhattan distance. A lattice point in a macro or its halo
+moves to the nearest row in each of the four directions. Every drive-1
+gate (a cell of drive strength 1 or 0 with a signal output, flops
+included, clock drivers and spares left out) then lies within 100 um of
+a spare buffer, counted between cell centres. The spare check holds the
+rule on the routed database.
+
+14.7 Sign-off
+-------------
+
+Revision C is signed off by its own configuration, which includes its
+locked limits, at the following targets.
+
+==============================  ================================================
+Target                          Limit
+==============================  ================================================
+Setup and hold                  met in ``func`` and ``shift`` at ss, tt and ff,
+                                on extracted parasitics with 5% OCV
+Port budgets                    those of section 14.5, held by sign-off's
+                                ``sdc`` check
+Throughput                      90 Mpixel/s
+Die                             inside the 4,200 x 1,500 um slot, at most
+                                6,000,000 um2, utilization 54% or more
+Clock insertion and skew        3.5 ns and 0.6 ns at every corner; port
+                                registers within 0.5 ns of their mean
+Static IR drop                  within 3% per rail, each memory at 6 mW
+DRC, LVS, antennas              clean
+Scan shift, reset               all eight chains flushed; no unknown control
+                                output after reset
+Spares                          reach of section 14.6
+Power, cells, wire length       reported against revision A's (158.6 mW and
+                                23,680 cells at tt on the workload)
+==============================  ================================================

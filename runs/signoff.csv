@@ -87,3 +87,17 @@ defect_detector_revb_100mhz,setup_slack_ns,0.164519
 defect_detector_revb_100mhz,synth_cells,24626
 defect_detector_revb_100mhz,timed_endpoints,37034
 defect_detector_revb_100mhz,wire_length_um,2.36807e+06
+defect_detector_revc,bench_pixel_msps,90.001
+defect_detector_revc,cell_area_um2,432589
+defect_detector_revc,core_area_um2,5.84684e+06
+defect_detector_revc,die_area_um2,5.97551e+06
+defect_detector_revc,excepted_endpoints,2714
+defect_detector_revc,exceptions,14
+defect_detector_revc,hold_slack_ns,0.124551
+defect_detector_revc,max_delays_ns,71.111
+defect_detector_revc,period_ns,11.111
+defect_detector_revc,power_mw,158.986
+defect_detector_revc,setup_slack_ns,0.432499
+defect_detector_revc,synth_cells,23701
+defect_detector_revc,timed_endpoints,37060
+defect_detector_revc,wire_length_um,2.35469e+06
