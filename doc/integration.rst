@@ -825,7 +825,137 @@ added, removed, resized or moved. The level's clock figures equal the
 grade's within 2 ps, and its power is 175.4 mW at tt. Useful skew and an
 RTL change were not needed, so the level's RTL is the frozen RTL.
 
-12 Open items
+12 Revision C
+=============
+
+Revision C is the rectangular base-layer revision of the specification,
+section 14, with metal revision 1's function in ordinary logic. It is a
+layout of its own from synthesis (``make revc-final``, work folder
+``build/revc``), signed off by ``signoff/defect_detector_revc.toml``.
+Its figures below come from run C2 at commit 826ed21, whose DEF has the
+MD5 753cb5699add4870d3b28c1333464439.
+
+12.1 Views
+----------
+
+``make views-revc`` writes the views to ``build/views/revc`` from
+``build/revc/flow/results/sky130hd/defect_detector/base/6_final.*`` with
+the SDCs of ``constraints/revc/``, in the files of section 2.1. The
+following table gives the hand-off SDCs in the integrator's timer
+(``make views-check``) and the timing models against the timer
+(``make views-models``).
+
+==========  ==============  ==========  =========  ============================
+Mode        Corner          Setup (ns)  Hold (ns)  Models, worst difference
+==========  ==============  ==========  =========  ============================
+``func``    ss_100C_1v60    +0.419      +0.405     +6.5 ps over 690 arcs
+``func``    ff_n40C_1v95    +3.212      +0.125     +2.9 ps over 690 arcs
+``shift``   ss_100C_1v60    +14.506     +0.405
+``shift``   ff_n40C_1v95    +17.947     +0.125
+==========  ==============  ==========  =========  ============================
+
+Both model checks pass within the project's 10 ps bound, so revision C
+has no row in ``signoff/pending``.
+
+12.2 Pins
+---------
+
+Every signal pin stands on the die's edge, with the sizes and pitches of
+revision A (met2 0.14 by 0.49 um at 2.76 um on the north edge, met3 0.80
+by 0.30 um at 2.72 um on the east and west edges). The following table
+gives the pin centres of each run, read from run C2's database.
+
+==================================  =====  =====  ===================  ===================
+Ports, first to last                Edge   Layer  First pin (um)       Last pin (um)
+==================================  =====  =====  ===================  ===================
+``clk`` to ``rst_n``                north  met2   1,765.71, 1,454.76   1,768.47, 1,454.76
+``smp_valid`` to ``smp_data[11]``   east   met3   4,106.48, 706.86     4,106.48, 744.94
+``evt_ready`` to ``evt_data[63]``   west   met3   0.40, 149.94         0.40, 326.74
+``scan_out[7]`` to ``scan_mode``    west   met3   0.40, 1,136.62       0.40, 1,182.86
+``reg_rdata[31]`` to ``reg_clk``    west   met3   0.40, 1,205.30       0.40, 1,412.02
+==================================  =====  =====  ===================  ===================
+
+The sample pins run north in the order ``smp_valid``, ``smp_sot``,
+``smp_sof``, ``smp_data[0]`` to ``smp_data[11]``. The event pins run
+north from ``evt_ready`` in revision B's order. The west edge's upper run
+holds, from the top, ``reg_clk``, ``reg_rst_n``, ``reg_req``,
+``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack`` and ``reg_rdata``,
+then 20 um lower ``scan_mode``, ``scan_en``, ``scan_in`` and
+``scan_out``, each bus from bit 0.
+
+12.3 Supplies
+-------------
+
+The grid keeps revision A's structure and pitches: met1 followpin rails,
+met4 straps 1.60 um wide at a 54.28 um pitch, and met5 straps 1.60 um
+wide at a 27.20 um pitch, which are the supply pins. In the rectangle,
+53 VPWR and 53 VGND straps run east and west from 10.12 to 4,096.76 um,
+the lowest VPWR strap at y = 15.30 um and the lowest VGND strap at
+24.48 um. Sign-off measured the partition's own static drop with ideal
+supplies on those straps, at 159.0 mW on the workload at tt with each
+memory counted at 6 mW. The following table gives it.
+
+=====  ==================  ============  ==========================
+Rail   Revision C (C2)     Limit         Left for the top level
+=====  ==================  ============  ==========================
+VPWR   0.077%, 1.39 mV     3%, 54 mV     2.92%, 52.6 mV
+VGND   0.118%, 2.13 mV     3%, 54 mV     2.88%, 51.9 mV
+=====  ==================  ============  ==========================
+
+12.4 Clocks
+-----------
+
+``clk`` enters over the gap between the second and third memory
+columns of the north row, and its trunk starts at that gap's mouth
+(specification, section 14.4). ``reg_clk`` enters at the top of the west
+edge and drives the register bridge and chain 7 in the west column. The
+following table gives the own clock figures of run C2 on extracted
+parasitics, insertion counted from the pin.
+
+===========  ==============  ==============  =========  ==================================
+Clock        Corner          Insertion (ns)  Skew (ns)  Port registers to their mean (ns)
+===========  ==============  ==============  =========  ==================================
+``clk``      ss_100C_1v60    3.475           0.406      0.116 (75 registers)
+``clk``      tt_025C_1v80    1.946           0.301      0.072
+``clk``      ff_n40C_1v95    1.301           0.222      0.049
+``reg_clk``  ss_100C_1v60    3.147           0.020      0.014 (64 registers)
+``reg_clk``  tt_025C_1v80    1.827           0.015      0.011
+``reg_clk``  ff_n40C_1v95    1.227           0.012      0.008
+===========  ==============  ==============  =========  ==================================
+
+The insertion at ss is 25 ps inside the 3.5 ns limit. A top level that
+balances its port registers against the capture block should take the
+views' latencies rather than revision A's.
+
+12.5 Results
+------------
+
+The following table compares revision C with revision A at the same
+clock. Revision A's figures are those of run R10.
+
+=================================  ====================  =====================
+Figure                             Revision A (R10)      Revision C (C2)
+=================================  ====================  =====================
+Die area (um2)                     8,628,563 (L)         5,975,510 (rectangle)
+Utilization (synthesized basis)    45%                   54.7%
+Synthesized cells                  23,680                23,701
+Cell area, routed (um2)            431,784               432,590
+Total wire length (um)             2,436,040             2,354,700
+Power, workload at tt (mW)         158.6                 159.0
+Setup, ss (ns)                     +0.780                +0.433
+Hold, ff (ns)                      +0.122                +0.125
+``clk`` insertion, ss (ns)         3.399                 3.475
+=================================  ====================  =====================
+
+The worst setup path is ``evt_ready`` into the FIFO's output register
+(``u_event_fifo.evt_data[41]``), at revision B's 6.1 ns budget, and the
+worst hold path is a row-buffer write data bit into ``u_row0``
+(``din0[23]``). Revision C carries 1,353 spare cells: 29 clusters of
+section 10's mix with 32 spare flip-flops, and 414 single ``buf_2``
+spares with their tie cells for the reach of a tap, of which the
+farthest drive-1 gate lies 92.1 um.
+
+13 Open items
 =============
 
 * The ``sdc`` check of sign-off cannot hold revision B's tighter budgets
@@ -850,7 +980,7 @@ RTL change were not needed, so the level's RTL is the frozen RTL.
 * Both revisions are delivered until the move of the capture block is
   approved.
 
-13 Results by level
+14 Results by level
 ===================
 
 This section gives the targets of each level against its measured
@@ -860,7 +990,7 @@ measured on the same parasitics as sign-off's since release 1.1. Those
 of release 1.0 were measured on the layout tool's extraction, which gave
 up to 40 ps less insertion at ss (section 5).
 
-13.1 Revisions A and B
+14.1 Revisions A and B
 ----------------------
 
 Revisions A and B run at 90 MHz, each in both modes (``func``,
@@ -974,7 +1104,7 @@ budgets on R10's database). The own figures of revision B (scan shift,
 reset, clock figures, pin check, timing, budgets, spares) come from the
 targets of ``make signoff-revb-own`` on the database that B4 signed off.
 
-13.2 Metal revisions A1 and B1
+14.2 Metal revisions A1 and B1
 ------------------------------
 
 Metal revision 1 is made in metal only on 20 spare cells, as revision A1
@@ -1056,7 +1186,7 @@ The picture shows revision A1 (release 1.3, run R14's build) with the
 20 used spares in cyan: c03 beside the event FIFO, and c18, c19 and c20
 along the register bridge and the configuration registers.
 
-13.3 Levels at 100 MHz
+14.3 Levels at 100 MHz
 ----------------------
 
 The following table gives the targets of the two levels at 100 MHz
@@ -1170,7 +1300,7 @@ The picture shows revision B at 100 MHz (run H1, ``make revb100-eco``):
 the grade's layout with the event pins and their wires on the lower
 third of the west edge.
 
-14 Release history
+15 Release history
 ==================
 
 The following table gives each release with its commit and its main

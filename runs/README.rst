@@ -122,7 +122,17 @@ R16   4233d98     release 1.5, clean     +0.780,   0         +0.122,   -        
                   levels pass, A1 and    +0.608,             +0.120,
                   B1 fail on the open    +0.171,             +0.090,
                   slew item              +0.165              +0.090
+C1    trial       rev. C outline trial,  +0.27     0         +0.15     0            -      -            ``revc_c1.rst``
+                  global route, three
+                  clock arrangements
+C2    826ed21     rev. C GDS and         +0.433    0         +0.125    0            0      432,590      ``revc_c2.rst``
+                  sign-off, --record
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
+
+C1's slacks are those after the tree on the placement estimate in the
+adopted arrangement, and its hold is the repair's margin at that stage.
+C1 ran from commits that were not yet made, with the trial's spare
+plan, so it carries no commit. C2's area is sign-off's cell area.
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
 before the outline and pin scripts were committed, so they carry no

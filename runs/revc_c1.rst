@@ -19,7 +19,7 @@ the middle of the channel.
 
 The trial synthesized metal revision 1's patched RTL at 11.111 ns with
 revision C's constraints (23,711 cells, 308,963 um2 of cells) and laid
-it out in the floorplan of section 14 through global route at 8 threads
+it out in the floorplan of the specification, section 14, through global route at 8 threads
 (``make revc-grt``). The clock figures are from ``make
 revc-trial-clock``, the own clock script at ss on the placement
 estimate of the database after the tree (``4_cts.odb``). The spare plan
