@@ -1399,9 +1399,13 @@ Arrangement 3 is used. It meets the 3.5 ns limit and stops short of the
 3.3 ns goal of the trial. Every path from the pin passes the port, a fan
 at the root, two or three trunk repeaters and two or three levels of
 tree, each 0.3 to 0.55 ns at ss, and the balance pads the branches near
-the root up to the latest one. In the rectangle the far sinks are about
-2.5 mm from the root along the channel, against 2.5 mm from the pin in
-the L, so the tree keeps revision A's depth.
+the root up to the latest one. The latest branches are those of clock
+gates, whose registers hang one gate deeper than the rest. In the
+rectangle the far sinks are about 2.5 mm from the root along the
+channel, against 2.5 mm from the pin in the L, so the tree keeps
+revision A's depth. Two further arrangements, a looser balance and gate
+copies at half the reach, came to 3.582 and 3.467 ns and were not used
+(run C1). On the routed level the insertion at ss is 3.475 ns.
 
 14.5 Budgets
 ------------

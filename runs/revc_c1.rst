@@ -73,6 +73,14 @@ from 0.04 to 0.15 ns so that fewer branches would be padded, came to
 3.582 ns with 0.476 ns of skew: a larger tolerance also lets a pad
 overshoot the latest branch by more. It was not used.
 
+After the level was routed (run C2), its branch report at ss showed
+the latest unpadded branches to be those of clock gates, whose registers
+hang one gate and two or three tree levels below the trunk. A fifth
+arrangement, arrangement 3 with a gate copied for every 200 um of its
+registers in place of every 400 um, so that each copy's tree would be
+shallower, came to 3.467 ns with 0.498 ns of skew at the trial's stage.
+It was not used either.
+
 3 Results
 =========
 
