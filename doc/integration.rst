@@ -1331,7 +1331,26 @@ Release  Commit          Setup, func, ss  Hold, ff (ns)    clk insertion, skew  
                          (grade / level)  (grade / level)  (both)                the grade closed at revision B's
                                                                                  budgets, both signed off (G3, G4,
                                                                                  H1, R16); A, B, A1 and B1 as 1.4
+1.6      a418531         +0.433           +0.125           3.475, 0.406          revision C, rectangle of 5.98 mm2
+                         (revision C)     (revision C)     (revision C)          with metal revision 1 in base logic,
+                                                                                 signed off (C1, C2, R17); the other
+                                                                                 six levels as 1.5
 =======  ==============  ===============  ===============  ====================  ====================================
+
+Release 1.6 is commit a418531. It adds revision C, the level
+``defect_detector_revc``: a new layout from synthesis of metal revision
+1's patched RTL in a rectangle of 4,106.88 x 1,455.00 um built from its
+parts, for a slot of at most 4,200 x 1,500 um in the top level's next
+floorplan, at revision B's budgets and 90 MHz (specification, section
+14). ``STATUS.fifo_full`` is an ordinary scan flip-flop, so the
+occupancy tap that A1 and B1 cannot close does not exist. Run C1 tried
+the clock in three arrangements before the outline was kept, and none
+reached the trial's 3.3 ns goal. Run C2 laid the level out and signed it
+off with ``--record``, and run R17 rebuilt all seven levels from a fresh
+clone of a418531 with ``--release`` in 88 minutes. The DEFs of the six
+earlier levels equal release 1.5's, and revision C's equals run C2's
+(``753cb5699add4870d3b28c1333464439``). The README went back to a short
+page, and its per-level tables and the release history moved here.
 
 Release 1.5 is commit 4233d98. It adds revision B at 100 MHz, the level
 ``defect_detector_revb_100mhz``: revision B's I/O ECO run on the 100 MHz

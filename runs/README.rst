@@ -127,9 +127,17 @@ C1    trial       rev. C outline trial,  +0.27     0         +0.15     0        
                   clock arrangements
 C2    826ed21     rev. C GDS and         +0.433    0         +0.125    0            0      432,590      ``revc_c2.rst``
                   sign-off, --record
+R17   a418531     release 1.6, clean     +0.780,   0         +0.122,   -            0      -            ``signoff_r17.rst``
+                  clone, --release; A,   +0.753,             +0.120,
+                  B, both 100 MHz        +0.606,             +0.122,
+                  levels and C pass, A1  +0.608,             +0.120,
+                  and B1 fail on the     +0.171,             +0.090,
+                  open slew item         +0.165,             +0.090,
+                                         +0.432              +0.125
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
-C1's slacks are those after the tree on the placement estimate in the
+R17 gives the figures of A, B, A1, B1, the grade, revision B at
+100 MHz and revision C in that order. C1's slacks are those after the tree on the placement estimate in the
 adopted arrangement, and its hold is the repair's margin at that stage.
 C1 ran from commits that were not yet made, with the trial's spare
 plan, so it carries no commit. C2's area is sign-off's cell area.
