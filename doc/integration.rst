@@ -835,6 +835,12 @@ layout of its own from synthesis (``make revc-final``, work folder
 Its figures below come from run C2 at commit 826ed21, whose DEF has the
 MD5 753cb5699add4870d3b28c1333464439.
 
+The following picture shows the routed layout of run C2 (signal wiring
+and macros, with the spare clusters framed).
+
+.. image:: layout_revc.png
+   :width: 600
+
 12.1 Views
 ----------
 
