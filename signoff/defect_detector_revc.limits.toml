@@ -52,13 +52,19 @@ modes     = ["func"]
 input_ns  = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 
-# Other ports: scan chains 0 to 6 at 5.0 ns on clk, chain 7 at 18 ns
-# on reg_clk
+# Scan chain 7, on reg_clk
 [[timing.port]]
-name       = "*"
-modes      = ["func"]
-input_pct  = [0.0, 45.0]
-output_pct = [0.0, 45.0]
+name      = ["scan_in[7]", "scan_out[7]"]
+modes     = ["func"]
+input_ns  = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+# Other ports (scan chains 0 to 6 on clk) at 5.0 ns
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # Port budgets, scan shift
 [[timing.port]]
