@@ -7,6 +7,7 @@ ECO_VARIANT   = revb
 ECO_RESULTS   = $(FLOW_WORK)/results/sky130hd/defect_detector/$(ECO_VARIANT)
 ECO_REPORTS   = $(FLOW_WORK)/reports/sky130hd/defect_detector/$(ECO_VARIANT)
 ECO_LOGS      = $(FLOW_WORK)/logs/sky130hd/defect_detector/$(ECO_VARIANT)
+ECO_KEYS      = $(FLOW_WORK)/keys/$(ECO_VARIANT)
 ECO_SDC       = constraints/revb/func.sdc
 ECO_SDCS      = $(wildcard constraints/revb/*.sdc)
 ECO_THREADS  ?= 8
@@ -34,16 +35,25 @@ eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/6_fina
 $(FLOW_RESULTS)/6_final.odb: | $(FLOW_RESULTS)/6_final.def ;
 $(ECO_RESULTS)/6_final.odb: | $(ECO_RESULTS)/6_final.def ;
 
-$(ECO_RESULTS)/6_eco_0_reva.odb: $(FLOW_RESULTS)/6_final.odb
+$(eval $(call content_key,$(ECO_KEYS)/6_eco_0_reva.key,$(FLOW_RESULTS)/6_final.odb $(FLOW_KEYS)/6_final.key,))
+$(eval $(call content_key,$(ECO_KEYS)/6_1_fill.key,$(ECO_RESULTS)/6_eco_0_reva.odb $(ECO_KEYS)/6_eco_0_reva.key \
+    $(ECO_SCRIPTS) $(ECO_SDCS) $(SRAM_LIB) $(FLOW_KEYS)/sram_lib.key,\
+    ECO_SDC ECO_SDCS ECO_THREADS ECO_SLOW_LIBS ECO_FAST_LIBS ECO_DONT_USE ECO_FILL_CELLS LAYPNR))
+$(eval $(call content_key,$(ECO_KEYS)/6_final.key,$(ECO_RESULTS)/6_1_fill.odb $(ECO_KEYS)/6_1_fill.key,ECO_SDC))
+$(eval $(call content_key,$(ECO_KEYS)/6_final_gds.key,$(ECO_RESULTS)/6_final.def $(ECO_KEYS)/6_final.key,))
+$(eval $(call content_key,$(ECO_KEYS)/6_final_png.key,$(ECO_RESULTS)/6_final.def $(ECO_KEYS)/6_final.key \
+    $(CURDIR)/flow/routed_picture.tcl $(CURDIR)/flow/mark_spares.py,OPENROAD FLOW_LEFS PYTHON))
+
+$(ECO_RESULTS)/6_eco_0_reva.odb: $(ECO_KEYS)/6_eco_0_reva.key
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(FLOW_RESULTS)/6_final.odb $@
 
 # The stage saves 6_eco_1_grt.odb and 6_eco_2_route.odb on the way;
 # ECO_FROM=2 or 3 in the environment restarts from one of them.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_0_reva.odb $(ECO_SCRIPTS) $(ECO_SDCS) $(SRAM_LIB)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_KEYS)/6_1_fill.key
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	rm -f $@ $(ECO_RESULTS)/6_1_fill.sdc
-	ECO_START=$< ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	ECO_START=$(ECO_RESULTS)/6_eco_0_reva.odb ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 	ECO_SDC=$(abspath $(ECO_SDC)) ECO_THREADS=$(ECO_THREADS) \
 	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" \
 	ECO_DONT_USE="$(ECO_DONT_USE)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
@@ -54,19 +64,19 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_0_reva.odb $(ECO_SCRIPTS) $(EC
 	@cat $(ECO_REPORTS)/eco_counts.txt
 
 # do-6_final.sdc copies the routed stage's SDC, which is the ECO's here
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.def: $(ECO_KEYS)/6_final.key
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_FLOW_MAKE) do-6_final.sdc do-6_report
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+$(ECO_RESULTS)/6_final.gds: $(ECO_KEYS)/6_final_gds.key
 	$(ECO_FLOW_MAKE) do-gds
 
-$(ECO_REPORTS)/6_final.png: $(ECO_RESULTS)/6_final.def $(CURDIR)/flow/routed_picture.tcl $(CURDIR)/flow/mark_spares.py
+$(ECO_REPORTS)/6_final.png: $(ECO_KEYS)/6_final_png.key
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen \
-	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ \
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(ECO_RESULTS)/6_final.def FLOW_IMAGE=$@ \
 	$(OPENROAD) -no_init -exit $(CURDIR)/flow/routed_picture.tcl
-	$(PYTHON) $(CURDIR)/flow/mark_spares.py $< $@ $@
+	$(PYTHON) $(CURDIR)/flow/mark_spares.py $(ECO_RESULTS)/6_final.def $@ $@
 
 # ------------------------------------------------------------
 # Pins and macros against revision A
@@ -98,7 +108,7 @@ ECO_SPEF_DIR ?= $(ECO_REPORTS)
 ECO_SPEFS     = $(foreach c,$(CLOCK_CORNERS),$(ECO_SPEF_DIR)/rc_$(c).spef)
 
 # Parasitics of the ECO's routed DEF, as for revision A
-$(eval $(call extract_rules,$(ECO_REPORTS),$(ECO_RESULTS)/6_final.def))
+$(eval $(call extract_rules,$(ECO_REPORTS),$(ECO_RESULTS)/6_final.def,$(ECO_KEYS)/6_final.key))
 
 eco-clock: $(ECO_DB) $(SRAM_LIB) $(ECO_SPEFS)
 	@mkdir -p $(ECO_REPORTS)

@@ -11,6 +11,7 @@ FLOW_REPORTS   = $(FLOW_WORK)/reports/sky130hd/defect_detector/base
 FLOW_LOGS      = $(FLOW_WORK)/logs/sky130hd/defect_detector/base
 FLOW_OBJECTS   = $(FLOW_WORK)/objects/sky130hd/defect_detector/base
 FLOW_VIEWS     = $(FLOW_WORK)/views
+FLOW_KEYS      = $(FLOW_WORK)/keys/base
 
 LAYPNR        ?= $(shell command -v laypnr)
 OPENROAD      ?= $(shell command -v openroad)
@@ -26,6 +27,15 @@ FLOW_EXTRA_SOURCES ?=
 FLOW_SOURCES  := $(FLOW_CONFIG) $(addprefix $(CURDIR)/flow/, \
     outline.tcl common.tcl macros.tcl tapcell.tcl pdn.tcl pins.tcl scan_insert.tcl event_region.tcl scan_stitch.tcl \
     notch_clear.tcl) $(FLOW_EXTRA_SOURCES)
+
+# Settings that the flow reads from the environment, by stage; a value
+# given on the command line overrides the flow settings' own
+FLOOR_SETTINGS = NUM_CORES SCAN_CONTROLS_FREE PORT_BUDGETS_REVB CELL_AREA_UM2 PLACE_DENSITY \
+    REVC_SLOT_UM REVC_MAX_DIE_UM2 REVC_COLUMN_UM REVC_GAP_UM REVC_EAST_STRIP_UM REVC_SOUTH_STRIP_UM \
+    REVC_CHANNEL_UM REVC_NORTH_STRIP_UM
+PLACE_SETTINGS = SPARE_PLAN
+CLOCK_SETTINGS = CLOCK_ROOT CLOCK_REPEATER_SPAN CLOCK_TAP_SINKS CLOCK_MEMORY_REACH CLOCK_MEMORY_GATES
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # The stock flow runs on laypnr; synthesis comes from gatesyn, so the
 # flow starts from a copy of its netlist and never calls Yosys.
@@ -56,22 +66,39 @@ flow-place: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_REPORTS)/3_3_place_gp.png
 # gate area for the router's antenna repair.
 flow-views: $(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib $(FLOW_VIEWS)/$(SRAM_NAME).lef
 
-$(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib: $(SRAM_REF)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
-	mkdir -p $(@D)
-	sed -E '/^\s*max_transition\s*:\s*0\.04\s*;/d' $< > $@
+$(eval $(call content_key,$(FLOW_KEYS)/sram_lib.key,$(SRAM_REF)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib,))
+$(eval $(call content_key,$(FLOW_KEYS)/sram_lef.key,$(SRAM_REF)/lef/$(SRAM_NAME).lef,))
 
-$(FLOW_VIEWS)/$(SRAM_NAME).lef: $(SRAM_REF)/lef/$(SRAM_NAME).lef
+$(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib: $(FLOW_KEYS)/sram_lib.key
 	mkdir -p $(@D)
-	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	sed -E '/^\s*max_transition\s*:\s*0\.04\s*;/d' $(SRAM_REF)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib > $@
+
+$(FLOW_VIEWS)/$(SRAM_NAME).lef: $(FLOW_KEYS)/sram_lef.key
+	mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(SRAM_REF)/lef/$(SRAM_NAME).lef > $@
 
 # ------------------------------------------------------------
 # Synthesis to global placement
 # ------------------------------------------------------------
 
 # The flow's do- steps check no dependencies of their own, so the whole
-# run repeats exactly when one of these prerequisites changes.
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SOURCES) \
-        $(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib $(FLOW_VIEWS)/$(SRAM_NAME).lef
+# run repeats exactly when the content of one of these inputs changes.
+# A level's flow settings may include config.mk beside them. Each key
+# also holds the key of every built input, so that make -n shows the
+# stages after a change as well.
+FLOW_SETTINGS_FILES = $(sort $(FLOW_CONFIG) $(wildcard $(dir $(FLOW_CONFIG))config.mk))
+FLOW_NETLIST_KEY    = $(if $(filter $(FLOW_NETLIST),$(SYNTH_NETLIST)),$(SYNTH_KEY))
+
+$(eval $(call content_key,$(FLOW_KEYS)/3_3_place_gp.key,$(FLOW_NETLIST) $(FLOW_NETLIST_KEY) $(FLOW_SDC) \
+    $(filter-out $(FLOW_SETTINGS_FILES),$(FLOW_SOURCES)) $(FLOW_SETTINGS_FILES) \
+    $(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib $(FLOW_VIEWS)/$(SRAM_NAME).lef $(FLOW_KEYS)/sram_lib.key $(FLOW_KEYS)/sram_lef.key,\
+    FLOW_CONFIG FLOW_EXTRA_SOURCES FLOW_NETLIST FLOW_SDC FLOW_HOME LAYPNR $(FLOOR_SETTINGS)))
+$(eval $(call content_key,$(FLOW_KEYS)/3_3_place_gp_def.key,\
+    $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_KEYS)/3_3_place_gp.key $(CURDIR)/flow/write_def.tcl,LAYPNR))
+$(eval $(call content_key,$(FLOW_KEYS)/3_3_place_gp_png.key,$(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_KEYS)/3_3_place_gp_def.key \
+    $(FLOW_VIEWS)/$(SRAM_NAME).lef $(FLOW_KEYS)/sram_lef.key $(CURDIR)/flow/picture.tcl,OPENROAD FLOW_LEFS))
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_KEYS)/3_3_place_gp.key
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_OBJECTS)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -79,13 +106,13 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SOURCES) \
 	$(FLOW_MAKE) $(FLOW_STEPS)
 	$(FLOW_MAKE) vars
 
-$(FLOW_RESULTS)/3_3_place_gp.def: $(FLOW_RESULTS)/3_3_place_gp.odb
-	FLOW_DB=$< FLOW_DEF=$@ $(LAYPNR) -exit $(CURDIR)/flow/write_def.tcl
+$(FLOW_RESULTS)/3_3_place_gp.def: $(FLOW_KEYS)/3_3_place_gp_def.key
+	FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_DEF=$@ $(LAYPNR) -exit $(CURDIR)/flow/write_def.tcl
 
-$(FLOW_REPORTS)/3_3_place_gp.png: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_VIEWS)/$(SRAM_NAME).lef
+$(FLOW_REPORTS)/3_3_place_gp.png: $(FLOW_KEYS)/3_3_place_gp_png.key
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen \
-	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ \
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(FLOW_RESULTS)/3_3_place_gp.def FLOW_IMAGE=$@ \
 	$(OPENROAD) -no_init -exit $(CURDIR)/flow/picture.tcl
 
 # ------------------------------------------------------------
@@ -97,7 +124,7 @@ $(FLOW_REPORTS)/3_3_place_gp.png: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_VIEWS)
 FLOW_CLOSURE  := $(CURDIR)/flow/closure.mk
 PLACE_HOOKS   := $(addprefix $(CURDIR)/flow/, place_hooks.tcl region_release.tcl spare_cells.tcl spare_plan.tcl register_reach.tcl \
     common.tcl tie_padding.tcl) $(SPARE_PLAN)
-CTS_HOOKS     := $(addprefix $(CURDIR)/flow/, tie_padding.tcl clock_trunk.tcl clock_balance.tcl post_cts.tcl)
+CTS_HOOKS     := $(addprefix $(CURDIR)/flow/, tie_padding.tcl clock_trunk.tcl clock_balance.tcl memory_pads.tcl post_cts.tcl)
 ROUTE_HOOKS   := $(addprefix $(CURDIR)/flow/, route_layers.tcl antenna_repair.tcl)
 
 flow-cts:   $(FLOW_RESULTS)/4_cts.odb
@@ -105,30 +132,44 @@ flow-grt:   $(FLOW_RESULTS)/5_1_grt.odb
 flow-route: $(FLOW_RESULTS)/5_route.odb
 flow-final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CLOSURE) $(PLACE_HOOKS)
+# Stage keys: the database before, its key, the stage's own files and
+# settings
+$(eval $(call content_key,$(FLOW_KEYS)/3_place.key,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_KEYS)/3_3_place_gp.key \
+    $(FLOW_CLOSURE) $(PLACE_HOOKS),$(PLACE_SETTINGS)))
+$(eval $(call content_key,$(FLOW_KEYS)/4_cts.key,$(FLOW_RESULTS)/3_place.odb $(FLOW_KEYS)/3_place.key $(CTS_HOOKS),\
+    $(CLOCK_SETTINGS)))
+$(eval $(call content_key,$(FLOW_KEYS)/5_1_grt.key,$(FLOW_RESULTS)/4_cts.odb $(FLOW_KEYS)/4_cts.key $(ROUTE_HOOKS),\
+    $(ROUTE_SETTINGS)))
+$(eval $(call content_key,$(FLOW_KEYS)/5_route.key,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_KEYS)/5_1_grt.key,))
+$(eval $(call content_key,$(FLOW_KEYS)/6_final.key,$(FLOW_RESULTS)/5_route.odb $(FLOW_KEYS)/5_route.key,))
+$(eval $(call content_key,$(FLOW_KEYS)/6_final_gds.key,$(FLOW_RESULTS)/6_final.def $(FLOW_KEYS)/6_final.key,))
+$(eval $(call content_key,$(FLOW_KEYS)/6_final_png.key,$(FLOW_RESULTS)/6_final.def $(FLOW_KEYS)/6_final.key \
+    $(CURDIR)/flow/routed_picture.tcl $(CURDIR)/flow/mark_spares.py,OPENROAD FLOW_LEFS PYTHON))
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_KEYS)/3_place.key
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_HOOKS)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_KEYS)/4_cts.key
 	$(FLOW_MAKE) do-4_1_cts do-4_cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/5_1_grt.key
 	$(FLOW_MAKE) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/5_route.key
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/6_final.def: $(FLOW_KEYS)/6_final.key
 	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/6_final_gds.key
 	$(FLOW_MAKE) do-gds
 
-$(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.def $(CURDIR)/flow/routed_picture.tcl $(CURDIR)/flow/mark_spares.py
+$(FLOW_REPORTS)/6_final.png: $(FLOW_KEYS)/6_final_png.key
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen \
-	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$< FLOW_IMAGE=$@ \
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$@ \
 	$(OPENROAD) -no_init -exit $(CURDIR)/flow/routed_picture.tcl
-	$(PYTHON) $(CURDIR)/flow/mark_spares.py $< $@ $@
+	$(PYTHON) $(CURDIR)/flow/mark_spares.py $(FLOW_RESULTS)/6_final.def $@ $@
 
 # ------------------------------------------------------------
 # Parasitics of a routed layout, as sign-off extracts them
@@ -145,9 +186,13 @@ RC_CORNERS          := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 # Extraction rules of each corner: slow with maximum, fast with minimum
 rc_of = $(if $(findstring ss_,$(1)),max,$(if $(findstring ff_,$(1)),min,nom))
 
-# $(1): folder of the SPEF files, $(2): routed DEF
+# $(1): folder of the SPEF files, $(2): routed DEF, $(3): its key
 define extract_rules
-$(1)/rc_%.spef: $(2) $(CURDIR)/flow/extract_rc.tcl $(FLOW_VIEWS)/$(SRAM_NAME).lef
+$(foreach corner,$(RC_CORNERS),
+$(call content_key,$(1)/rc_$(corner).key,$(2) $(3) $(CURDIR)/flow/extract_rc.tcl $(FLOW_VIEWS)/$(SRAM_NAME).lef \
+    $(KIT_CUTS) $(KIT_RC).$(call rc_of,$(corner)).calibre,OPENROAD FLOW_LEFS))
+
+$(1)/rc_%.spef: $(1)/rc_%.key
 	@mkdir -p $$(@D)
 	EXTRACT_DEF=$(2) EXTRACT_LEFS="$(FLOW_LEFS)" EXTRACT_CUTS=$(KIT_CUTS) \
 	EXTRACT_RULES=$(KIT_RC).$$(call rc_of,$$*).calibre EXTRACT_SPEF=$$@.tmp \
@@ -156,7 +201,7 @@ $(1)/rc_%.spef: $(2) $(CURDIR)/flow/extract_rc.tcl $(FLOW_VIEWS)/$(SRAM_NAME).le
 	mv $$@.tmp $$@
 endef
 
-$(eval $(call extract_rules,$(FLOW_REPORTS),$(FLOW_RESULTS)/6_final.def))
+$(eval $(call extract_rules,$(FLOW_REPORTS),$(FLOW_RESULTS)/6_final.def,$(FLOW_KEYS)/6_final.key))
 
 # ------------------------------------------------------------
 # Clock tree figures

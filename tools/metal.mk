@@ -25,18 +25,22 @@ m1-synth: $(M1_NETLIST)
 
 # The inner make names the patched files; its own rule then builds it
 ifneq ($(SYNTH_DIR),$(M1_SYNTH_DIR))
-$(M1_NETLIST): $(M1_SRC)/.applied tools/synth.tcl $(SYNTH_SDC)
+$(eval $(call content_key,$(M1_DIR)/netlist.key,$(M1_SRC)/.applied $(M1_KEY) tools/synth.tcl $(SYNTH_SDC),SYNTH_SDC))
+
+$(M1_NETLIST): $(M1_DIR)/netlist.key
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(M1_SYNTH_DIR) RTL_FILES="$$(ls $(M1_SRC)/rtl/*.v | sort | tr '\n' ' ')"
 endif
 
 # Only the spare mix may be used: every other cell of the library is
 # passed to --dont-use
-$(M1_DIR)/difference_net.v: $(M1_ECO)/difference.v
+$(eval $(call content_key,$(M1_DIR)/difference.key,$(M1_ECO)/difference.v $(M1_SLOW_LIB),M1_SPARE_MIX GATESYN))
+
+$(M1_DIR)/difference_net.v: $(M1_DIR)/difference.key
 	@mkdir -p $(@D)
 	dont_use=$$(grep -o 'cell *( *"sky130_fd_sc_hd__[a-z0-9_]*"' $(M1_SLOW_LIB) | sed 's/.*"\(.*\)"/\1/' \
 	    | grep -v -x -E '$(subst $(space),|,$(addprefix sky130_fd_sc_hd__,$(M1_SPARE_MIX)))' \
 	    | sed 's/^/--dont-use /'); \
-	$(GATESYN) --top m1_difference --lib $(M1_SLOW_LIB) $$dont_use -o $@ $< > $(M1_DIR)/difference.log 2>&1 \
+	$(GATESYN) --top m1_difference --lib $(M1_SLOW_LIB) $$dont_use -o $@ $(M1_ECO)/difference.v > $(M1_DIR)/difference.log 2>&1 \
 	    || { tail -n 20 $(M1_DIR)/difference.log; exit 1; }
 	@grep -E 'FLOW-040' $(M1_DIR)/difference.log | cut -c 1-120
 
@@ -54,12 +58,23 @@ FLOW_LOGS_ROOT    = $(FLOW_WORK)/logs/sky130hd/defect_detector
 
 metal: metal-a1 metal-b1
 
-# $(1): variant, $(2): routed database it starts from, $(3): its SDC
+# $(1): variant, $(2): routed database it starts from, $(3): its SDC,
+# $(4): key of the database
 define metal_rules
 metal-$(1): $(FLOW_RESULTS_ROOT)/$(1)/6_final.def $(FLOW_RESULTS_ROOT)/$(1)/6_final.gds $(FLOW_REPORTS_ROOT)/$(1)/6_final.png
 
+$(call content_key,$(FLOW_WORK)/keys/$(1)/6_1_fill.key,$(2) $(4) $(M1_ECO)/change.txt $(M1_SCRIPTS) $(3) \
+    $(SRAM_LIB) $(FLOW_KEYS)/sram_lib.key,M1_THREADS M1_WATCH_NETS ECO_SLOW_LIBS ECO_FAST_LIBS LAYPNR)
+$(call content_key,$(FLOW_WORK)/keys/$(1)/6_final.key,$(FLOW_RESULTS_ROOT)/$(1)/6_1_fill.odb \
+    $(FLOW_WORK)/keys/$(1)/6_1_fill.key $(3),)
+$(call content_key,$(FLOW_WORK)/keys/$(1)/6_final_gds.key,$(FLOW_RESULTS_ROOT)/$(1)/6_final.def \
+    $(FLOW_WORK)/keys/$(1)/6_final.key,)
+$(call content_key,$(FLOW_WORK)/keys/$(1)/6_final_png.key,$(FLOW_RESULTS_ROOT)/$(1)/6_final.def \
+    $(FLOW_WORK)/keys/$(1)/6_final.key $(CURDIR)/flow/routed_picture.tcl $(CURDIR)/flow/mark_spares.py $(M1_ECO)/spares.tcl,\
+    OPENROAD FLOW_LEFS PYTHON)
+
 # METAL_FROM=2 or 3 in the environment restarts from a saved stage
-$(FLOW_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(2) $(M1_ECO)/change.txt $(M1_SCRIPTS) $(3) $(SRAM_LIB)
+$(FLOW_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(FLOW_WORK)/keys/$(1)/6_1_fill.key
 	mkdir -p $(FLOW_LOGS_ROOT)/$(1) $(FLOW_REPORTS_ROOT)/$(1) $$(@D)
 	rm -f $$@ $(FLOW_RESULTS_ROOT)/$(1)/6_1_fill.sdc
 	METAL_START=$(2) METAL_RESULTS=$(FLOW_RESULTS_ROOT)/$(1) METAL_REPORTS=$(FLOW_REPORTS_ROOT)/$(1) \
@@ -74,24 +89,24 @@ $(FLOW_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(2) $(M1_ECO)/change.txt $(M1_SCRIPTS) 
 
 $(FLOW_RESULTS_ROOT)/$(1)/6_final.odb: | $(FLOW_RESULTS_ROOT)/$(1)/6_final.def ;
 
-$(FLOW_RESULTS_ROOT)/$(1)/6_final.def: $(FLOW_RESULTS_ROOT)/$(1)/6_1_fill.odb
+$(FLOW_RESULTS_ROOT)/$(1)/6_final.def: $(FLOW_WORK)/keys/$(1)/6_final.key
 	cp $(FLOW_RESULTS_ROOT)/$(1)/6_1_fill.sdc $(FLOW_RESULTS_ROOT)/$(1)/5_route.sdc
 	$(FLOW_MAKE) FLOW_VARIANT=$(1) SDC_FILE=$(abspath $(3)) do-6_final.sdc do-6_report
 
-$(FLOW_RESULTS_ROOT)/$(1)/6_final.gds: $(FLOW_RESULTS_ROOT)/$(1)/6_final.def
+$(FLOW_RESULTS_ROOT)/$(1)/6_final.gds: $(FLOW_WORK)/keys/$(1)/6_final_gds.key
 	$(FLOW_MAKE) FLOW_VARIANT=$(1) SDC_FILE=$(abspath $(3)) do-gds
 
-$(FLOW_REPORTS_ROOT)/$(1)/6_final.png: $(FLOW_RESULTS_ROOT)/$(1)/6_final.def $(CURDIR)/flow/routed_picture.tcl $(CURDIR)/flow/mark_spares.py $(M1_ECO)/spares.tcl
+$(FLOW_REPORTS_ROOT)/$(1)/6_final.png: $(FLOW_WORK)/keys/$(1)/6_final_png.key
 	mkdir -p $$(@D)
-	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$$< FLOW_IMAGE=$$@ \
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(FLOW_LEFS)" FLOW_DEF=$(FLOW_RESULTS_ROOT)/$(1)/6_final.def FLOW_IMAGE=$$@ \
 	$(OPENROAD) -no_init -exit $(CURDIR)/flow/routed_picture.tcl
-	$(PYTHON) $(CURDIR)/flow/mark_spares.py $$< $$@ $$@ $(M1_ECO)/spares.tcl
+	$(PYTHON) $(CURDIR)/flow/mark_spares.py $(FLOW_RESULTS_ROOT)/$(1)/6_final.def $$@ $$@ $(M1_ECO)/spares.tcl
 
-$(eval $(call extract_rules,$(FLOW_REPORTS_ROOT)/$(1),$(FLOW_RESULTS_ROOT)/$(1)/6_final.def))
+$(eval $(call extract_rules,$(FLOW_REPORTS_ROOT)/$(1),$(FLOW_RESULTS_ROOT)/$(1)/6_final.def,$(FLOW_WORK)/keys/$(1)/6_final.key))
 endef
 
-$(eval $(call metal_rules,a1,$(FLOW_RESULTS)/6_final.odb,constraints/func.sdc))
-$(eval $(call metal_rules,b1,$(ECO_RESULTS)/6_final.odb,constraints/revb/func.sdc))
+$(eval $(call metal_rules,a1,$(FLOW_RESULTS)/6_final.odb,constraints/func.sdc,$(FLOW_KEYS)/6_final.key))
+$(eval $(call metal_rules,b1,$(ECO_RESULTS)/6_final.odb,constraints/revb/func.sdc,$(ECO_KEYS)/6_final.key))
 
 # ------------------------------------------------------------
 # Own checks of a metal revision
@@ -159,7 +174,13 @@ define metal_attempt_stage
 endef
 
 define metal_attempt_rules
-$(M1_ATTEMPT_DIR)/$(1)/6_metal_1_grt.odb: $(FLOW_RESULTS)/6_final.odb $(M1_ECO)/attempts/$(1).txt $(M1_SCRIPTS) $(SRAM_LIB)
+$(call content_key,$(M1_ATTEMPT_DIR)/$(1)/6_metal_1_grt.key,$(FLOW_RESULTS)/6_final.odb $(FLOW_KEYS)/6_final.key \
+    $(M1_ECO)/attempts/$(1).txt $(M1_SCRIPTS) $(SRAM_LIB) $(FLOW_KEYS)/sram_lib.key,\
+    M1_ATTEMPT_THREADS M1_WATCH_NETS ECO_SLOW_LIBS ECO_FAST_LIBS LAYPNR)
+$(call content_key,$(M1_ATTEMPT_DIR)/$(1)/6_final.key,$(M1_ATTEMPT_DIR)/$(1)/6_metal_1_grt.odb \
+    $(M1_ATTEMPT_DIR)/$(1)/6_metal_1_grt.key $(CURDIR)/flow/write_def.tcl,)
+
+$(M1_ATTEMPT_DIR)/$(1)/6_metal_1_grt.odb: $(M1_ATTEMPT_DIR)/$(1)/6_metal_1_grt.key
 	$(call metal_attempt_stage,$(1),1,1,global.log)
 
 metal-attempt-$(1)-global: $(M1_ATTEMPT_DIR)/$(1)/6_metal_1_grt.odb
@@ -168,7 +189,7 @@ metal-attempt-$(1)-global: $(M1_ATTEMPT_DIR)/$(1)/6_metal_1_grt.odb
 	@grep -E '^watch:' $(M1_ATTEMPT_DIR)/$(1)/global.log
 	@grep -A 14 '^max slew' $(M1_ATTEMPT_DIR)/$(1)/global.log | grep -E 'VIOLATED' | head -n 8; true
 
-$(M1_ATTEMPT_DIR)/$(1)/6_final.def: $(M1_ATTEMPT_DIR)/$(1)/6_metal_1_grt.odb
+$(M1_ATTEMPT_DIR)/$(1)/6_final.def: $(M1_ATTEMPT_DIR)/$(1)/6_final.key
 	$(call metal_attempt_stage,$(1),2,3,routed.log)
 	FLOW_DB=$(M1_ATTEMPT_DIR)/$(1)/6_1_fill.odb FLOW_DEF=$$@ $(LAYPNR) -exit $(CURDIR)/flow/write_def.tcl \
 	    > $(M1_ATTEMPT_DIR)/$(1)/write_def.log 2>&1 || { tail -n 20 $(M1_ATTEMPT_DIR)/$(1)/write_def.log; exit 1; }
@@ -180,7 +201,7 @@ metal-attempt-$(1): metal-attempt-$(1)-global $(M1_ATTEMPT_DIR)/$(1)/rc_ss_100C_
 	    || { tail -n 20 $(M1_ATTEMPT_DIR)/$(1)/slew.log; exit 1; }
 	@grep -E '^Net |Wire capacitance|Total capacitance| slew ' $(M1_ATTEMPT_DIR)/$(1)/slew.log
 
-$(eval $(call extract_rules,$(M1_ATTEMPT_DIR)/$(1),$(M1_ATTEMPT_DIR)/$(1)/6_final.def))
+$(eval $(call extract_rules,$(M1_ATTEMPT_DIR)/$(1),$(M1_ATTEMPT_DIR)/$(1)/6_final.def,$(M1_ATTEMPT_DIR)/$(1)/6_final.key))
 
 # Sign-off's electrical and slack checks on the routed attempt, each with
 # an output folder of its own

@@ -2,6 +2,8 @@
 # tools.mk : synthesis variables and rules
 # ------------------------------------------------------------
 
+include tools/keys.mk
+
 # ------------------------------------------------------------
 # Design
 # ------------------------------------------------------------
@@ -20,6 +22,7 @@ CLOCK_GATING  ?= 0
 SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(TOP).v
 SYNTH_LOG      = $(SYNTH_DIR)/synth.log
+SYNTH_KEY      = $(SYNTH_DIR)/synth.key
 
 # Cells that count as buffers or ties in the logic cell count
 BUFFER_CELLS = __(buf|clkbuf|dlygate4sd[0-9]|clkdlybuf4s[0-9]+|conb)_
@@ -33,16 +36,21 @@ synth-counts: $(SYNTH_DIR)/counts.txt
 SYNTH_SETTINGS = KCOLS=$(KCOLS) CLOCK_GATING=$(CLOCK_GATING)
 
 $(SYNTH_DIR)/settings.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "$(SYNTH_SETTINGS)" | cmp -s - $@ || echo "$(SYNTH_SETTINGS)" > $@
+	+@mkdir -p $(@D)
+	+@echo "$(SYNTH_SETTINGS)" | cmp -s - $@ || echo "$(SYNTH_SETTINGS)" > $@
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_DIR)/settings.txt
+$(eval $(call content_key,$(SYNTH_KEY),$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_DIR)/settings.txt,\
+    TOP KCOLS CLOCK_GATING RTL_FILES SYNTH_SDC GATESYN))
+
+$(SYNTH_NETLIST): $(SYNTH_KEY)
 	@echo "synthesis: $(TOP), $(SYNTH_SETTINGS), log in $(SYNTH_LOG)"
 	@$(GATESYN) tools/synth.tcl $(TOP) $(KCOLS) $(SYNTH_SDC) $(SYNTH_DIR) $(CLOCK_GATING) $(RTL_FILES) \
 	    > $(SYNTH_LOG) 2>&1 || { tail -n 20 $(SYNTH_LOG); exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_LOG) | cut -c 1-200
 
-$(SYNTH_DIR)/counts.txt: $(SYNTH_NETLIST)
+$(eval $(call content_key,$(SYNTH_DIR)/counts.key,$(SYNTH_NETLIST) $(SYNTH_KEY),KCOLS BUFFER_CELLS))
+
+$(SYNTH_DIR)/counts.txt: $(SYNTH_DIR)/counts.key
 	@awk -v kcols=$(KCOLS) -v pattern='$(BUFFER_CELLS)' ' \
 	    $$3 ~ /^sky130/ { \
 	        cells += $$1; area += $$2; \
@@ -113,3 +121,6 @@ endif
 # ------------------------------------------------------------
 
 -include tools/revc.mk
+
+# Revision D, power recovery on revision C
+-include tools/revd.mk

@@ -49,6 +49,13 @@ view_database = $(addprefix $(call view_results,$(1))/6_final.,odb def gds)
 view_sdc      = $(view_sdc_dir.$(1))/$(2).sdc
 view_libs     = $(VIEW_KIT_LIB)/sky130_fd_sc_hd__$(1).lib $(VIEW_SRAM_LIB)
 view_spef_dir = $(if $(view_work.$(1)),$(view_work.$(1))/reports/sky130hd/defect_detector,$(VIEW_FLOW_REPORTS))/$(call view_variant,$(1))
+view_keys     = $(VIEW_WORK)/keys/$(1)
+
+# Keys of a revision's routed database. Those of a level with a work
+# folder of its own are written by that level's make, and are read here
+# only when present.
+view_flow_keys     = $(addprefix $(or $(view_work.$(1)),$(FLOW_WORK))/keys/$(call view_variant,$(1))/,6_final.key 6_final_gds.key)
+view_database_keys = $(if $(view_work.$(1)),$(wildcard $(call view_flow_keys,$(1))),$(call view_flow_keys,$(1)))
 
 # Views of one revision, in $(VIEW_WORK)/REVISION
 view_files = $(addprefix $(VIEW_WORK)/$(1)/, defect_detector.gds defect_detector.lef defect_detector.v \
@@ -65,21 +72,40 @@ views: $(addprefix views-,$(VIEW_REVISIONS))
 define view_rules
 views-$(1): $(call view_files,$(1))
 
+# Keys: the routed database once, and each view's own inputs
+$(call content_key,$(call view_keys,$(1))/database.key,$(call view_database,$(1)) $(call view_database_keys,$(1)),)
+
+$(foreach corner,$(VIEW_CORNERS),
+$(call content_key,$(call view_keys,$(1))/spef_$(corner).key,\
+    $(call view_spef_dir,$(1))/rc_$(corner).spef $(call view_spef_dir,$(1))/rc_$(corner).key,)
+$(call content_key,$(call view_keys,$(1))/lib_$(corner).key,\
+    $(VIEW_WORK)/$(1)/defect_detector_$(corner).spef $(call view_keys,$(1))/spef_$(corner).key \
+    $(VIEW_WORK)/$(1)/func.sdc $(call view_keys,$(1))/sdc_func.key $(call view_keys,$(1))/database.key \
+    flow/write_views.tcl $(VIEW_SRAM_LIB),LAYPNR))
+
+$(foreach mode,$(VIEW_MODES),
+$(call content_key,$(call view_keys,$(1))/sdc_$(mode).key,$(call view_sdc,$(1),$(mode)) \
+    $(call view_keys,$(1))/database.key flow/handoff_sdc.tcl flow/common.tcl \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/$(1)/defect_detector_$(corner).spef $(call view_keys,$(1))/spef_$(corner).key) \
+    $(VIEW_SRAM_LIB) $(FLOW_VIEWS)/$(SRAM_NAME).lef,OPENROAD FLOW_LEFS VIEW_CORNERS))
+
+$(call content_key,$(call view_keys,$(1))/abstract.key,$(call view_keys,$(1))/database.key \
+    flow/write_abstract.tcl flow/common.tcl $(VIEW_SRAM_LIB),LAYPNR VIEW_CORNERS)
+$(call content_key,$(call view_keys,$(1))/gds.key,$(call view_keys,$(1))/database.key flow/gds_pins.py,PYTHON_EXE)
+
 # Parasitics, one session a corner, extracted as sign-off extracts them
 # (flow/extract_rc.tcl, the rule in tools/flow.mk)
-$(VIEW_WORK)/$(1)/defect_detector_%.spef: $(call view_spef_dir,$(1))/rc_%.spef
+$(VIEW_WORK)/$(1)/defect_detector_%.spef: $(call view_keys,$(1))/spef_%.key
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(call view_spef_dir,$(1))/rc_$$*.spef $$@
 
 # Make would delete the extracted files of A1 and B1 as intermediate,
 # which no other rule names; the clock figures read them too.
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(call view_spef_dir,$(1))/rc_$(corner).spef)
 
 # Hand-off SDC of each mode, read with every corner as sign-off reads it
-$(VIEW_WORK)/$(1)/%.sdc: $(call view_sdc,$(1),%) $(call view_database,$(1)) flow/handoff_sdc.tcl flow/common.tcl \
-        $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/$(1)/defect_detector_$(corner).spef) \
-        $(VIEW_SRAM_LIB) $(FLOW_VIEWS)/$(SRAM_NAME).lef
-	VIEW_REVISION=$(1) VIEW_SDC_IN=$$< VIEW_SDC_OUT=$$@ VIEW_DEF=$(call view_results,$(1))/6_final.def \
+$(VIEW_WORK)/$(1)/%.sdc: $(call view_keys,$(1))/sdc_%.key
+	VIEW_REVISION=$(1) VIEW_SDC_IN=$(call view_sdc,$(1),$$*) VIEW_SDC_OUT=$$@ VIEW_DEF=$(call view_results,$(1))/6_final.def \
 	VIEW_LEFS="$(FLOW_LEFS)" VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MACRO_LIBS=$(VIEW_SRAM_LIB) \
 	VIEW_CELL_LIBS="$(foreach corner,$(VIEW_CORNERS),$(VIEW_KIT_LIB)/sky130_fd_sc_hd__$(corner).lib)" \
 	VIEW_SPEFS="$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/$(1)/defect_detector_$(corner).spef)" \
@@ -87,16 +113,14 @@ $(VIEW_WORK)/$(1)/%.sdc: $(call view_sdc,$(1),%) $(call view_database,$(1)) flow
 	    || { tail -n 20 $$(@D)/sdc_$$*.log; exit 1; }
 
 # Timing model, one session a corner, from the functional hand-off SDC
-$(VIEW_WORK)/$(1)/defect_detector_%.lib: $(VIEW_WORK)/$(1)/defect_detector_%.spef $(VIEW_WORK)/$(1)/func.sdc \
-        $(call view_database,$(1)) flow/write_views.tcl $(VIEW_SRAM_LIB)
+$(VIEW_WORK)/$(1)/defect_detector_%.lib: $(call view_keys,$(1))/lib_%.key
 	FLOW_DB=$(call view_results,$(1))/6_final.odb VIEW_CORNER=$$* VIEW_MODEL=$$@ \
-	VIEW_SPEF=$$< VIEW_SDC=$(VIEW_WORK)/$(1)/func.sdc VIEW_LIBS="$$(call view_libs,$$*)" \
+	VIEW_SPEF=$(VIEW_WORK)/$(1)/defect_detector_$$*.spef VIEW_SDC=$(VIEW_WORK)/$(1)/func.sdc VIEW_LIBS="$$(call view_libs,$$*)" \
 	$(LAYPNR) -exit flow/write_views.tcl > $$(@D)/model_$$*.log 2>&1 \
 	    || { tail -n 20 $$(@D)/model_$$*.log; exit 1; }
 
 # Abstract and netlist
-$(VIEW_WORK)/$(1)/defect_detector.lef $(VIEW_WORK)/$(1)/defect_detector.v &: $(call view_database,$(1)) \
-        flow/write_abstract.tcl flow/common.tcl $(VIEW_SRAM_LIB)
+$(VIEW_WORK)/$(1)/defect_detector.lef $(VIEW_WORK)/$(1)/defect_detector.v &: $(call view_keys,$(1))/abstract.key
 	@mkdir -p $$(@D)
 	FLOW_DB=$(call view_results,$(1))/6_final.odb VIEW_LIBS="$(call view_libs,$(firstword $(VIEW_CORNERS)))" \
 	VIEW_LEF=$(VIEW_WORK)/$(1)/defect_detector.lef VIEW_NETLIST=$(VIEW_WORK)/$(1)/defect_detector.v \
@@ -105,7 +129,7 @@ $(VIEW_WORK)/$(1)/defect_detector.lef $(VIEW_WORK)/$(1)/defect_detector.v &: $(c
 	@grep -E '^(abstract|netlist):' $$(@D)/abstract.log
 
 # Layout with its pin shapes drawn
-$(VIEW_WORK)/$(1)/defect_detector.gds: $(call view_database,$(1)) flow/gds_pins.py
+$(VIEW_WORK)/$(1)/defect_detector.gds: $(call view_keys,$(1))/gds.key
 	@mkdir -p $$(@D)
 	$(PYTHON_EXE) flow/gds_pins.py $(call view_results,$(1))/6_final.gds $$@
 endef
