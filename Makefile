@@ -9,9 +9,11 @@ REVB_CONFIG := signoff/defect_detector_revb.toml
 A1_CONFIG   := signoff/defect_detector_a1.toml
 M1_DIR      := build/m1
 M1_SRC      := $(M1_DIR)/src
+M1_KEY      := $(M1_DIR)/src.key
 
 include tools/tools.mk
 include formal/formal.mk
+include formal/gate.mk
 
 .DEFAULT_GOAL := all
 
@@ -65,8 +67,19 @@ flow-constraints: $(CONSTRAINTS_DEF)
 	    FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(CHECK_LIBS)" FLOW_DEF=$< FLOW_SDC=$(SDC_DIR)/$$mode.sdc \
 	    openroad -no_init -exit flow/check_constraints.tcl > $(FLOW_WORK)/check_constraints_$$mode.log 2>&1 \
 	        || { grep -E '^CHECK|Warning' $(FLOW_WORK)/check_constraints_$$mode.log; exit 1; }; \
-	    grep -E '^CHECK|^(unmatched|macros|unconnected)' $(FLOW_WORK)/check_constraints_$$mode.log; \
+	    grep -E '^CHECK|^(unmatched|macros|unconnected|tied)' $(FLOW_WORK)/check_constraints_$$mode.log; \
 	done
+
+# The check on a copy of the placed DEF whose idle port-1 clock pin of
+# u_row0 is moved off its tie must fail on that pin
+.PHONY: constraints-tied-fault
+constraints-tied-fault: $(CONSTRAINTS_DEF) tests/cases/tied_clock_fault.py
+	$(PYTHON) tests/cases/tied_clock_fault.py $< $(FLOW_WORK)/tied_clock_fault.def
+	@if FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(CHECK_LIBS)" FLOW_DEF=$(FLOW_WORK)/tied_clock_fault.def \
+	    FLOW_SDC=$(SDC_DIR)/func.sdc openroad -no_init -exit flow/check_constraints.tcl \
+	    > $(FLOW_WORK)/tied_clock_fault.log 2>&1; then \
+	    echo "constraints-tied-fault: the check passed an untied clock pin"; exit 1; fi
+	grep -E '^CHECK FAIL unclocked register pin u_row0.u_macro/clk1$$' $(FLOW_WORK)/tied_clock_fault.log
 
 early: $(FLOW_RESULTS)/3_3_place_gp.def
 	signoff run $(CONFIG) --early $< --out build/signoff/early
@@ -84,21 +97,23 @@ early: $(FLOW_RESULTS)/3_3_place_gp.def
 # revision's routed database (tools/metal.mk). The 100 MHz grade and
 # revision B at 100 MHz, the same ECO on the grade's routed database,
 # are built in the grade's folder (tools/grade.mk). Revision C, the
-# rectangular outline with metal revision 1 in base logic, is a layout
-# of its own from synthesis (tools/revc.mk).
+# rectangular outline with metal revision 1 in base logic, and revision
+# D, revision C with gated memory clocks, are layouts of their own from
+# synthesis (tools/revc.mk, tools/revd.mk).
 ROUTED_SIM_DIR = build/sims-routed
 REVB_SIM_DIR   = build/sims-revb
 
-# The seven levels are independent once every database is built. make
+# The eight levels are independent once every database is built. make
 # -j2 -O signoff runs them in two lanes side by side, A, A1, the 100 MHz
-# grade and revision C in one, B, B1 and revision B at 100 MHz in the
-# other,
-# each lane on a core set of its own, which also fixes the thread counts
-# that the tools take from it. A level's sign-off starts all its checks
-# at once, and its IR drop session alone takes about 9 GiB, so lane B
-# starts a quarter hour after lane A and the heavy first parts of two
-# levels never meet within 48 GiB. After that, each level's DRC runs for
-# about 45 minutes on one core.
+# grade and revision C in one, B, B1, revision B at 100 MHz and
+# revision D in the other, so that each lane signs off four levels, the
+# ECOs in lane B being the shorter. Each lane runs on a core set of its
+# own, which also fixes the thread counts that the tools take from it.
+# A level's sign-off starts all its checks at once, and its IR drop
+# session alone takes about 9 GiB, so lane B starts a quarter hour after
+# lane A and the heavy first parts of two levels never meet within
+# 48 GiB. After that, each level's DRC runs for about 20 minutes on one
+# core.
 SIGNOFF_CORES_A  ?= 0-6
 SIGNOFF_CORES_B  ?= 7-13
 SIGNOFF_LANE_B_DELAY ?= 900
@@ -113,6 +128,7 @@ signoff-build:
 	$(MAKE) --no-print-directory -j1 grade-final
 	$(MAKE) --no-print-directory -j1 revb100-eco
 	$(MAKE) --no-print-directory -j1 revc-final
+	$(MAKE) --no-print-directory -j1 revd-final
 
 # A level's own checks, then its sign-off, which runs even if a check
 # failed. $(1): level, $(2): own checks, $(3): sign-off, $(4): cores
@@ -130,6 +146,7 @@ $(eval $(call signoff_level,b1,signoff-b1-own,signoff-b1-run,$(SIGNOFF_CORES_B))
 $(eval $(call signoff_level,100mhz,signoff-100mhz-own,signoff-100mhz-run,$(SIGNOFF_CORES_A)))
 $(eval $(call signoff_level,revb-100mhz,signoff-revb-100mhz-own,signoff-revb-100mhz-run,$(SIGNOFF_CORES_B)))
 $(eval $(call signoff_level,revc,signoff-revc-own,signoff-revc-run,$(SIGNOFF_CORES_A)))
+$(eval $(call signoff_level,revd,signoff-revd-own,signoff-revd-run,$(SIGNOFF_CORES_B)))
 
 # A lane's later levels run even if an earlier one failed
 .PHONY: signoff-lane-a signoff-lane-b
@@ -143,7 +160,8 @@ signoff-lane-b: signoff-build
 	sleep $(SIGNOFF_LANE_B_DELAY)
 	$(MAKE) --no-print-directory -j1 signoff-b; first=$$?; \
 	$(MAKE) --no-print-directory -j1 signoff-b1; second=$$?; \
-	$(MAKE) --no-print-directory -j1 signoff-revb-100mhz && exit $$(( first || second ))
+	$(MAKE) --no-print-directory -j1 signoff-revb-100mhz; third=$$?; \
+	$(MAKE) --no-print-directory -j1 signoff-revd && exit $$(( first || second || third ))
 
 signoff-own: flow-final
 	$(MAKE) --no-print-directory sim-scan SIM_DIR=$(ROUTED_SIM_DIR) SCAN_DB=$(FLOW_RESULTS)/6_final.odb
@@ -175,9 +193,10 @@ signoff-revb-run: eco
 # ------------------------------------------------------------
 
 # Revisions A and B stay as released. The change's RTL, model, bench,
-# case and design-file edits are patches in eco/m1/, applied to a copy;
-# only files whose content changed get a new date, so their consumers
-# rebuild on content alone.
+# case and design-file edits are patches in eco/m1/, applied to a copy
+# when the content of a patch or an input changes; only files whose
+# content changed get a new date, so their consumers rebuild on content
+# alone.
 M1_PATCHES  = $(sort $(wildcard eco/m1/*.patch))
 M1_INPUTS   = $(wildcard rtl/*.v tb/* model/*.py) design.json $(shell find tests/cases -type f)
 
@@ -185,7 +204,9 @@ M1_INPUTS   = $(wildcard rtl/*.v tb/* model/*.py) design.json $(shell find tests
 
 m1-src: $(M1_SRC)/.applied
 
-$(M1_SRC)/.applied: $(M1_PATCHES) $(M1_INPUTS)
+$(eval $(call content_key,$(M1_KEY),$(M1_PATCHES) $(sort $(M1_INPUTS)),))
+
+$(M1_SRC)/.applied: $(M1_KEY)
 	rm -rf $(M1_DIR)/stage
 	mkdir -p $(M1_DIR)/stage $(M1_SRC)
 	cp -r rtl tb model tests design.json $(M1_DIR)/stage/
@@ -194,6 +215,30 @@ $(M1_SRC)/.applied: $(M1_PATCHES) $(M1_INPUTS)
 	done
 	rsync -rl --checksum --delete $(M1_DIR)/stage/ $(M1_SRC)/
 	rm -rf $(M1_DIR)/stage
+	touch $@
+
+# ------------------------------------------------------------
+# Revision D: metal revision 1's copy with the memory clock patch
+# ------------------------------------------------------------
+
+# Revision D's RTL is metal revision 1's patched RTL with the patches of
+# eco/revd/; its bench, model and cases are metal revision 1's, unchanged
+REVD_SRC     = build/revd/src
+REVD_PATCHES = $(sort $(wildcard eco/revd/*.patch))
+
+.PHONY: revd-src
+
+revd-src: $(REVD_SRC)/.applied
+
+$(REVD_SRC)/.applied: $(M1_SRC)/.applied $(REVD_PATCHES)
+	rm -rf build/revd/stage
+	mkdir -p build/revd/stage $(REVD_SRC)
+	cp -r $(M1_SRC)/rtl build/revd/stage/
+	for patch in $(REVD_PATCHES); do \
+	    patch -s -p1 -d build/revd/stage < $$patch || exit 1; \
+	done
+	rsync -rl --checksum --delete build/revd/stage/ $(REVD_SRC)/
+	rm -rf build/revd/stage
 	touch $@
 
 m1-bench: m1-src
@@ -206,8 +251,8 @@ m1-function: m1-src
 # Continuous integration
 # ------------------------------------------------------------
 
-ci: check-cases model-test function m1-bench place check-place equivalence sim-scan sim-xcheck early ci-grade \
-    ci-revb-100mhz ci-revc
+ci: check-cases model-test stage-keys-check function m1-bench place check-place equivalence sim-scan sim-xcheck early \
+    ci-grade ci-revb-100mhz ci-revc ci-revd
 
 # The 100 MHz grade: its bench at 10 ns, and its placement with the
 # floorplan and scan check, equivalence and the early sign-off
@@ -239,6 +284,20 @@ ci-revc:
 	$(MAKE) --no-print-directory revc-check-fault
 	$(MAKE) --no-print-directory revc-equivalence
 	$(MAKE) --no-print-directory revc-early
+
+# Revision D: its placement, the floorplan and memory clock check, the
+# constraints in both modes and their failure on an untied clock pin,
+# the memory gate property and the proof of mutant 9, equivalence of the
+# placed netlist to its patched RTL and the early sign-off
+.PHONY: ci-revd
+ci-revd:
+	$(MAKE) --no-print-directory revd-place
+	$(MAKE) --no-print-directory revd-check-place
+	$(MAKE) --no-print-directory revd-constraints-fault
+	$(MAKE) --no-print-directory revd-gate-proof
+	$(MAKE) --no-print-directory revd-mutant9-proof
+	$(MAKE) --no-print-directory revd-equivalence
+	$(MAKE) --no-print-directory revd-early
 
 clean:
 	rm -rf build/*

@@ -51,9 +51,48 @@ puts [format "%-28s %d" "unmatched constraints" $unmatched]
 # Unconstrained endpoints and clocks
 # ------------------------------------------------------------
 
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops]} {
-    fail "check_setup reports unconstrained endpoints, unclocked registers or loops"
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops]} {
+    fail "check_setup reports unconstrained endpoints, multiple clocks or loops"
 }
+
+# A memory port that is never used has its clock pin tied low, so the
+# timer lists that pin as unclocked. Such a pin is accepted when a tie
+# cell drives its net; any other unclocked pin fails.
+sta::redirect_string_begin
+set clocked [check_setup -verbose -no_clock]
+set listing [sta::redirect_string_end]
+set unclocked {}
+set expected 0
+foreach line [split $listing "\n"] {
+    if {[regexp {There are ([0-9]+) unclocked register/latch pins} $line -> count]} {
+        set expected $count
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+        lappend unclocked $name
+    } elseif {[string trim $line] ne ""} {
+        fail "unparsed check_setup line: $line"
+    }
+}
+if {!$clocked && [llength $unclocked] != $expected} {
+    fail "check_setup lists [llength $unclocked] of $expected unclocked pins"
+}
+set tied_clocks 0
+foreach name $unclocked {
+    lassign [split $name /] inst_name pin_name
+    set inst [$block findInst $inst_name]
+    set driver ""
+    if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+        set output [[[$inst findITerm $pin_name] getNet] getFirstOutput]
+        if {$output ne "NULL"} {
+            set driver [[[$output getInst] getMaster] getName]
+        }
+    }
+    if {[string match "*__conb_*" $driver]} {
+        incr tied_clocks
+    } else {
+        fail "unclocked register pin $name"
+    }
+}
+puts [format "%-28s %d" "tied clock pins" $tied_clocks]
 
 # ------------------------------------------------------------
 # Macros

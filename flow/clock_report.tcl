@@ -108,9 +108,23 @@ foreach clock [all_clocks] {
     set port_late {}
     set memory_late {}
     set latest ""
+    set tied 0
     foreach pin [all_registers -clock $name -clock_pins] {
         set late_time  [get_property $pin arrival_max_rise]
         set early_time [get_property $pin arrival_min_rise]
+
+        # An idle memory port's clock pin is tied low and has no arrival
+        if {$late_time eq "-INF" || $late_time eq "-inf" || abs($late_time) > 1e6} {
+            set net [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]] getNet]
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [string match "*__conb_*" [[[$driver getInst] getMaster] getName]]} {
+                incr tied
+                continue
+            }
+            puts "FAIL  [get_full_name $pin] has no arrival of $name"
+            incr failures
+            continue
+        }
         lappend late  $late_time
         lappend early $early_time
         set inst [get_full_name [get_cells -of_objects $pin]]
@@ -143,6 +157,9 @@ foreach clock [all_clocks] {
     if {$memory_late ne {}} {
         lappend lines [format "    memory pins    %4d  late %.3f to %.3f ns" \
             [llength $memory_late] [tcl::mathfunc::min {*}$memory_late] [tcl::mathfunc::max {*}$memory_late]]
+    }
+    if {$tied > 0} {
+        lappend lines [format "    tied pins      %4d  idle memory clock pins, no arrival" $tied]
     }
 }
 

@@ -130,6 +130,100 @@ proc is_clock_gate {inst} {
 }
 
 # ------------------------------------------------------------
+# Gated memory clocks
+# ------------------------------------------------------------
+
+# A memory whose port-0 clock comes through a gate (CLOCK_MEMORY_GATES)
+# gets that gate beside its clock pin. The registers that drive its
+# input pins move below a gate of the same kind with its enable tied
+# high, and both gates hang from the end of one chain: the pin then
+# comes one gate below the chain end and the registers one gate and
+# their tree below it, so the pin never trails them. Those pins take no
+# hold buffer, as the memory view limits their slew to 0.04 ns.
+set memory_gate_sets {}
+if {[info exists ::env(CLOCK_MEMORY_GATES)] && $::env(CLOCK_MEMORY_GATES)} {
+    set claimed [dict create]
+    set index 0
+    foreach memory [sram_instances] {
+        set clock_iterm [$memory findITerm clk0]
+        set driver [[$clock_iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![is_clock_gate [$driver getInst]]} {
+            continue
+        }
+        set gate      [$driver getInst]
+        set gate_net  [[$gate findITerm CLK] getNet]
+        set box       [$clock_iterm getBBox]
+        set outline   [$memory getBBox]
+        set clearance [dbu 12]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        switch [instance_pin_side $memory clk0] {
+            N {set y [expr {[$outline yMax] + $clearance}]}
+            S {set y [expr {[$outline yMin] - $clearance - [[$gate getMaster] getHeight]}]}
+            E {set x [expr {[$outline xMax] + $clearance}]}
+            W {set x [expr {[$outline xMin] - $clearance - [[$gate getMaster] getWidth]}]}
+        }
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+
+        # Registers behind the input pins, through buffers and inverters
+        set registers {}
+        foreach iterm [$memory getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![regexp {^(addr0|din0|wmask0|csb0|web0)} $pin]} {
+                continue
+            }
+            lassign [net_source [$iterm getNet]] kind source
+            if {$kind ne "cell" || ![is_flop $source]} {
+                continue
+            }
+            set register_clock [flop_clock_iterm $source]
+            if {[$register_clock getNet] ne $gate_net || [dict exists $claimed [$source getName]]} {
+                continue
+            }
+            dict set claimed [$source getName] 1
+            lappend registers $register_clock
+        }
+        if {$registers eq {}} {
+            error "[$memory getName]: gated clock pin with no input registers on the clock"
+        }
+
+        # Matching gate, enable tied high
+        lassign [centre_of [lmap register $registers {sink_point $register}]] cx cy
+        set tied [new_cell ${::cell_prefix}sdlclkp_4 "clk_input_gate_$index" $cx $cy]
+        set tie  [new_cell ${::cell_prefix}conb_1 "clk_input_tie_$index" $cx $cy]
+        set high [odb::dbNet_create $block "clk_input_enable_$index"]
+        set low  [odb::dbNet_create $block "clk_input_test_$index"]
+        [$tie findITerm HI] connect $high
+        [$tied findITerm GATE] connect $high
+        [$tie findITerm LO] connect $low
+        [$tied findITerm SCE] connect $low
+        [$tied findITerm CLK] connect $gate_net
+        set input_net [new_clock_net "clk_input_net_$index"]
+        [$tied findITerm GCLK] connect $input_net
+        move_sinks $registers $input_net
+        lappend memory_gate_sets [list [$memory getName] [$gate getName] "clk_input_gate_$index"]
+        puts [format "clock memory gate: %s, %d input registers below clk_input_gate_%d" \
+            [$memory getName] [llength $registers] $index]
+        incr index
+    }
+
+    # Memory input nets are held from here on, so that neither timing
+    # repair nor the router's repair puts a cell on them
+    set held 0
+    foreach memory [sram_instances] {
+        foreach iterm [$memory getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]
+                && [regexp {^(addr|din|wmask|csb|web)[01]} [[$iterm getMTerm] getName]]} {
+                [$iterm getNet] setDoNotTouch 1
+                incr held
+            }
+        }
+    }
+    puts "clock memory gate: $held memory input pins on held nets"
+}
+
+# ------------------------------------------------------------
 # Clock gate copies
 # ------------------------------------------------------------
 
@@ -208,8 +302,23 @@ set clock_name [$trunk_port getName]
 set gates {}
 set sinks {}
 set spares {}
+set memory_members [dict create]
+foreach set_entry $memory_gate_sets {
+    lassign $set_entry memory_name gate_name tied_name
+    dict set memory_members $gate_name $memory_name
+    dict set memory_members $tied_name $memory_name
+}
+set memory_sets [dict create]
 foreach iterm [loads_of $clock_net] {
-    if {[is_clock_gate [$iterm getInst]]} {
+    set owner ""
+    foreach {member memory_name} $memory_members {
+        if {[[$iterm getInst] getName] eq $member || [string match "${member}_copy*" [[$iterm getInst] getName]]} {
+            set owner $memory_name
+        }
+    }
+    if {$owner ne ""} {
+        dict lappend memory_sets $owner $iterm
+    } elseif {[is_clock_gate [$iterm getInst]]} {
         lappend gates $iterm
     } elseif {[string match spare_* [[$iterm getInst] getName]]} {
         lappend spares $iterm
@@ -283,6 +392,17 @@ foreach group $groups centre $centres gate_group $gate_groups {
     }
     foreach iterm $gate_group {
         lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+}
+
+# A gated memory's branch ends between its two gates; the registers'
+# gates get trees, the memory's gate drives its pin alone
+dict for {memory_name members} $memory_sets {
+    lappend branches [list $members [centre_of [lmap iterm $members {sink_point $iterm}]] gates]
+    foreach iterm $members {
+        if {[string match clk_input_gate_* [[$iterm getInst] getName]]} {
+            lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
+        }
     }
 }
 

@@ -3,6 +3,9 @@
 # ------------------------------------------------------------
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+if {[info exists ::env(CLOCK_MEMORY_GATES)] && $::env(CLOCK_MEMORY_GATES)} {
+    source [file join [file dirname [info script]] memory_pads.tcl]
+}
 detailed_placement
 
 # Port budgets count from the mean clock arrival at the registers, which

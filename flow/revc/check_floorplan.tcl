@@ -769,6 +769,11 @@ foreach inst $srams {
     report $joined "[$inst getName] vccd1/vssd1 on VPWR/VGND"
 }
 
+# Checks of a later level on this floorplan
+if {[info exists ::env(FLOW_CHECK_EXTRA)] && $::env(FLOW_CHECK_EXTRA) ne ""} {
+    source $::env(FLOW_CHECK_EXTRA)
+}
+
 # ------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------
