@@ -101,3 +101,17 @@ defect_detector_revc,setup_slack_ns,0.432499
 defect_detector_revc,synth_cells,23701
 defect_detector_revc,timed_endpoints,37060
 defect_detector_revc,wire_length_um,2.35469e+06
+defect_detector_revd,bench_pixel_msps,90.001
+defect_detector_revd,cell_area_um2,427275
+defect_detector_revd,core_area_um2,5.84684e+06
+defect_detector_revd,die_area_um2,5.97551e+06
+defect_detector_revd,excepted_endpoints,2718
+defect_detector_revd,exceptions,14
+defect_detector_revd,hold_slack_ns,0.106347
+defect_detector_revd,max_delays_ns,71.111
+defect_detector_revd,period_ns,11.111
+defect_detector_revd,power_mw,127.652
+defect_detector_revd,setup_slack_ns,0.341077
+defect_detector_revd,synth_cells,23691
+defect_detector_revd,timed_endpoints,37056
+defect_detector_revd,wire_length_um,2.35602e+06

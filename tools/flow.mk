@@ -125,7 +125,7 @@ FLOW_CLOSURE  := $(CURDIR)/flow/closure.mk
 PLACE_HOOKS   := $(addprefix $(CURDIR)/flow/, place_hooks.tcl region_release.tcl spare_cells.tcl spare_plan.tcl register_reach.tcl \
     common.tcl tie_padding.tcl) $(SPARE_PLAN)
 CTS_HOOKS     := $(addprefix $(CURDIR)/flow/, tie_padding.tcl clock_trunk.tcl clock_balance.tcl memory_pads.tcl post_cts.tcl)
-ROUTE_HOOKS   := $(addprefix $(CURDIR)/flow/, route_layers.tcl antenna_repair.tcl)
+ROUTE_HOOKS   := $(addprefix $(CURDIR)/flow/, route_layers.tcl antenna_repair.tcl memory_pad_trim.tcl)
 
 flow-cts:   $(FLOW_RESULTS)/4_cts.odb
 flow-grt:   $(FLOW_RESULTS)/5_1_grt.odb

@@ -130,16 +130,15 @@ ifneq ($(FLOW_REPORTS),$(REVD_REPORTS))
 $(eval $(call extract_rules,$(REVD_REPORTS),$(REVD_RESULTS)/6_final.def))
 endif
 
-# The memory gate property, revision D's RTL against revision C's, the
-# memory clock pins against their input registers at ss and ff, then
-# scan shift through all eight chains, reset from unknown on the routed
+# The memory gate property, revision D's RTL against revision C's, scan
+# shift through all eight chains, reset from unknown on the routed
 # netlist, clock figures at each corner, floorplan and memory clocks,
-# spares with the reach rule and its failure on a damaged copy, and the
-# synthesized netlist proved equal to the patched RTL
+# spares with the reach rule and its failure on a damaged copy, the
+# synthesized netlist proved equal to the patched RTL, and last the
+# memory clock pins against their input registers at ss and ff
 signoff-revd-own: revd-final
 	$(MAKE) --no-print-directory revd-gate-proof
 	$(MAKE) --no-print-directory revd-rtl-equivalence
-	$(MAKE) --no-print-directory revd-memory-clocks
 	$(REVD_MAKE) sim-scan SIM_DIR=$(REVD_SIM_DIR) SCAN_DB=$(REVD_RESULTS)/6_final.odb
 	$(REVD_MAKE) sim-xcheck-netlist SIM_DIR=$(REVD_SIM_DIR) XCHECK_NETLIST=$(REVD_RESULTS)/6_final.v
 	$(REVD_MAKE) flow-clock
@@ -147,6 +146,7 @@ signoff-revd-own: revd-final
 	$(REVD_MAKE) flow-spares
 	$(REVD_MAKE) flow-spares-reach-fault
 	$(REVD_MAKE) equivalence-synth
+	$(MAKE) --no-print-directory revd-memory-clocks
 
 signoff-revd-run: revd-final
 	signoff run $(REVD_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(REVD_LEVEL)

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------
 
 VIEW_WORK          ?= build/views
-VIEW_REVISIONS     ?= revA revB revA1 revB1 100mhz revb_100mhz revc
+VIEW_REVISIONS     ?= revA revB revA1 revB1 100mhz revb_100mhz revc revd
 VIEW_CORNERS        = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES          = func shift
 VIEW_CHECK_CORNERS  = ss_100C_1v60 ff_n40C_1v95
@@ -20,6 +20,7 @@ view_variant.revB1  = b1
 view_variant.100mhz = base
 view_variant.revb_100mhz = revb
 view_variant.revc   = base
+view_variant.revd   = base
 view_sdc_dir.revA   = constraints
 view_sdc_dir.revB   = constraints/revb
 view_sdc_dir.revA1  = constraints
@@ -27,6 +28,7 @@ view_sdc_dir.revB1  = constraints/revb
 view_sdc_dir.100mhz = constraints/100mhz
 view_sdc_dir.revb_100mhz = constraints/revb_100mhz
 view_sdc_dir.revc   = constraints/revc
+view_sdc_dir.revd   = constraints/revd
 
 # A revision's database is its variant's 6_final.*, and its SPEF the
 # extraction rule's rc_CORNER.spef in the variant's reports. The roots
@@ -40,8 +42,9 @@ VIEW_FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/defect_detector
 view_work.100mhz    = $(CURDIR)/build/grade/flow
 view_work.revb_100mhz = $(CURDIR)/build/grade/flow
 
-# Revision C too (tools/revc.mk)
+# Revisions C and D too (tools/revc.mk, tools/revd.mk)
 view_work.revc      = $(CURDIR)/build/revc/flow
+view_work.revd      = $(CURDIR)/build/revd/flow
 
 view_variant  = $(or $(view_variant.$(1)),$(error views: no flow variant for revision $(1)))
 view_results  = $(if $(view_work.$(1)),$(view_work.$(1))/results/sky130hd/defect_detector,$(VIEW_FLOW_RESULTS))/$(call view_variant,$(1))
