@@ -170,6 +170,15 @@ signoff-own: flow-final
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_INPUT=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory flow-spares
 
+# Workload power of a signed-off level by kind, group, unit, memory
+# clock pin and clock tree, read from its sign-off folder
+POWER_LEVEL ?= $(TOP)_revd
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON) flow/power_breakdown.py --signoff build/signoff/$(POWER_LEVEL) \
+	    --tsv build/signoff/$(POWER_LEVEL)/power/units.tsv
+
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a layout change
 SIGNOFF_FLAGS ?=
 

@@ -67,11 +67,37 @@ check_setup -verbose
 
 # Every endpoint and clock as it should be
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay
+check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks -no_output_delay
 set text [sta::redirect_string_end]
 if {[string trim $text] ne ""} {
     fail "check_setup: [string trim $text]"
 }
+
+# An unused memory port's clock pin is tied low and listed as
+# unclocked; such a pin is accepted when a tie cell drives its net
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set text [sta::redirect_string_end]
+set expected 0
+set tied 0
+foreach line [split $text "\n"] {
+    if {[regexp {There are ([0-9]+) unclocked register/latch pins} $line -> count]} {
+        set expected $count
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+        if {[llength $drivers] == 1 && [string match "*__conb_*" [get_property [get_cells -of_objects $drivers] ref_name]]} {
+            incr tied
+        } else {
+            fail "check_setup: unclocked register pin $name"
+        }
+    } elseif {[string trim $line] ne ""} {
+        fail "check_setup: unparsed line: $line"
+    }
+}
+if {$tied > 0 && $tied != $expected} {
+    fail "check_setup: $tied tied of $expected unclocked pins"
+}
+puts "tied clock pins: $tied"
 
 # ------------------------------------------------------------
 # Slack

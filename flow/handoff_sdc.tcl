@@ -307,6 +307,7 @@ set titles {
     100mhz      "the 100 MHz grade"
     revb_100mhz "revision B at 100 MHz"
     revc        "revision C"
+    revd        "revision D"
 }
 if {![dict exists $titles $revision]} {
     error "no title for revision $revision"

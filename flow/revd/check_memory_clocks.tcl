@@ -27,6 +27,28 @@ proc pin_net {inst pin_name} {
     return [$iterm getNet]
 }
 
+# Input port behind a static control net, through its buffer tree,
+# which repair makes deeper than net_source follows
+proc control_source {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 128 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list [$bterm getName] $inversions]
+            }
+        }
+        set inst [driver_inst $net]
+        if {$inst eq "" || [single_input $inst] eq ""} {
+            return [list "" $inversions]
+        }
+        if {[string match "*inv*" [[$inst getMaster] getName]]} {
+            incr inversions
+        }
+        set net [[single_input $inst] getNet]
+    }
+    return [list "" $inversions]
+}
+
 # Clock tree built: the trunk's matching gates are in the database
 set tree_built [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clk_input_gate_*]] > 0}]
 
@@ -50,8 +72,9 @@ foreach wrapper $gated_memories {
         lassign [net_source [pin_net $memory csb0]] select_kind select_source
         report [expr {$enable_kind eq "cell" && $enable_source eq $select_source && [is_flop $enable_source]}] \
             "$wrapper gate enabled by the register that drives csb0"
-        lassign [net_source [pin_net $gate SCE]] test_kind test_source
-        report [expr {$test_kind eq "port" && [$test_source getName] eq "scan_mode"}] "$wrapper gate test enable from scan_mode"
+        lassign [control_source [pin_net $gate SCE]] test_port inversions
+        report [expr {$test_port eq "scan_mode" && $inversions % 2 == 0}] \
+            "$wrapper gate test enable from scan_mode ($inversions inversions)"
         if {$tree_built} {
             set pin_box [[$memory findITerm clk0] getBBox]
             set gate_box [$gate getBBox]
