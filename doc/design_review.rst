@@ -361,3 +361,47 @@ port of the previous-turn banks facing the channel when mirrored, the
 ``evt_ready`` path against 4.68 ns, the spare reach rule against metal
 revision 1's 133 um miss, and the patched RTL with ``fifo_full`` as a
 scan flip-flop.
+
+9 Review of revision D
+======================
+
+The plan of revision D, power recovery on revision C (specification,
+section 15), was reviewed against the requirements, the plan, the
+level's limits and the memory's kit view, with revision C's records.
+Three faults were shown. The specification was written with each fixed,
+and the following table gives the test or run that covers it. Run D1 is
+the clock trial through clock-tree synthesis and global route
+(``runs/revd_d1.rst``), and run D2 the level's layout and sign-off
+(``runs/revd_d2.rst``).
+
+===  ======================================================  ========  ===========================================  ======================================
+No.  Failing case                                            Severity  Fix                                          Covered by
+===  ======================================================  ========  ===========================================  ======================================
+59   The plan gated port 0 of the previous-turn banks too.   High      Both ports of the banks stay ungated. Only   the trial's arrival at every memory
+     Their clock pins are the farthest ``clk`` sinks, at               port 0 of the six row-buffer and two         clock pin at ss and ff (D1); the
+     the east end of both rows, and a gate stage there                 noise-state memories is gated, which gives   level's insertion at every corner
+     adds about 0.3 ns to the longest branch, about 3.7 to             about 129 mW against 135 mW by the           after routing (D2)
+     3.8 ns against 3.5 ns, for 2.5 mW                                 estimate
+60   The trial was held to the 3.5 ns limit after            Medium    The trial runs through global route and is   the trial's figures beside the routed
+     clock-tree synthesis alone. Revision C's insertion                accepted at 3.43 ns or less at ss, with      level's (D1, D2)
+     grew by 69 ps from its trial (3.406 ns) to the                    skew at ss and ff
+     extracted tree (3.475 ns), so a trial at 3.45 ns
+     would pass and the routed tree would miss
+61   A gated memory's clock pin trails the registers that    High      Each gated memory's input registers hang     hold at ff on the memory input pins
+     drive its inputs by about the gate's delay. Hold at ff            below a matching gate with its enable tied   and the pin against its input
+     on ``addr0``, ``wmask0``, ``din0``, ``csb0`` and                  high on the same chain end as the memory's   registers, at the trial and after
+     ``web0`` is then about the flop's clock-to-output plus            gate, so that the pin never trails them;     routing (D1, D2); the memory input
+     0.056 ns less 0.05 ns less that delay, and revision               memory input nets take no cell from the      nets held from the clock tree on,
+     C's worst hold (+0.125 ns) is already into a memory's             clock tree on                                checked by the floorplan check (D2)
+     ``din0``. Those pins take no hold buffer, as the view
+     limits their input slew to 0.04 ns
+===  ======================================================  ========  ===========================================  ======================================
+
+Also checked and found sound: the power estimate from the memory model
+(13.808 pJ on each edge in every select state, 2.49 mW a pin, 49.7 mW
+for twenty pins, 19.9 mW on the eight unused port-1 pins, so tying
+those alone gives about 139 mW and the goal needs more), the gate's
+enable timing from the select register, the passed falling edge and the
+half-cycle read capture, writes, reset, shift through the gates' test
+enable, the equivalence plan, and the comparison on the same case,
+corner and memory allowance.

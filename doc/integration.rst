@@ -961,7 +961,137 @@ section 10's mix with 32 spare flip-flops, and 414 single ``buf_2``
 spares with their tie cells for the reach of a tap, of which the
 farthest drive-1 gate lies 92.1 um.
 
-13 Open items
+13 Revision D
+=============
+
+Revision D is revision C with gated memory clocks, the power recovery
+of the specification, section 15. The eight single-port memories have
+no port-1 clock and a clock gate on port 0, and the previous-turn banks
+keep both clocks free. Outline, floorplan, pins, supplies, budgets,
+modes and spare cells are revision C's. It is a layout of its own from
+synthesis (``make revd-final``, work folder ``build/revd``), signed off
+by ``signoff/defect_detector_revd.toml``. Its figures below come from
+run D2, whose DEF has the MD5 11238b21533708ed517a942700b78865.
+
+The following picture shows the routed layout of run D2.
+
+.. image:: layout_revd.png
+   :width: 600
+
+13.1 Views
+----------
+
+``make views-revd`` writes the views to ``build/views/revd`` from
+``build/revd/flow/results/sky130hd/defect_detector/base/6_final.*`` with
+the SDCs of ``constraints/revd/``, in the files of section 2.1. The
+``clk1`` pins of the eight single-port memories are tied low, so the
+timer lists them as unclocked; the view check accepts an unclocked pin
+only on a tie net. The following table gives the hand-off SDCs in the
+integrator's timer and the timing models against the timer.
+
+==========  ==============  ==========  =========  ============================
+Mode        Corner          Setup (ns)  Hold (ns)  Models, worst difference
+==========  ==============  ==========  =========  ============================
+``func``    ss_100C_1v60    +0.341      +0.502     +6.7 ps over 690 arcs
+``func``    ff_n40C_1v95    +3.324      +0.106     +3.0 ps over 690 arcs
+``shift``   ss_100C_1v60    +13.969     +0.506
+``shift``   ff_n40C_1v95    +17.814     +0.106
+==========  ==============  ==========  =========  ============================
+
+Both model checks pass within the project's 10 ps bound, so revision D
+has no row in ``signoff/pending``.
+
+13.2 Pins and supplies
+----------------------
+
+Every pin stands where revision C's does: the 180 pin positions of the
+two DEFs are equal, so the table of section 12.2 holds. The grid is
+revision C's (section 12.3). Sign-off measured the static drop at
+127.65 mW on the workload at tt with each memory counted at 6 mW, as
+the following table gives.
+
+=====  ==================  ==================  ============
+Rail   Revision C (C2)     Revision D (D2)     Limit
+=====  ==================  ==================  ============
+VPWR   0.077%, 1.39 mV     0.071%, 1.27 mV     3%, 54 mV
+VGND   0.118%, 2.13 mV     0.111%, 2.01 mV     3%, 54 mV
+=====  ==================  ==================  ============
+
+13.3 Clocks
+-----------
+
+``clk`` and ``reg_clk`` enter as in revision C. The gated memories'
+``clk0`` pins come one clock gate below a chain of the trunk, with the
+registers behind their inputs one matching gate and their tree below
+the same chain end (specification, section 15.4). The following table
+gives the own clock figures of run D2 on extracted parasitics,
+insertion counted from the pin. The eight tied ``clk1`` pins carry no
+arrival and are left out.
+
+===========  ==============  ==============  =========  ==================================
+Clock        Corner          Insertion (ns)  Skew (ns)  Port registers to their mean (ns)
+===========  ==============  ==============  =========  ==================================
+``clk``      ss_100C_1v60    3.373           0.546      0.217 (73 registers)
+``clk``      tt_025C_1v80    1.887           0.362      0.119
+``clk``      ff_n40C_1v95    1.256           0.250      0.070
+``reg_clk``  ss_100C_1v60    3.130           0.011      0.006 (50 registers)
+``reg_clk``  tt_025C_1v80    1.812           0.009      0.005
+``reg_clk``  ff_n40C_1v95    1.217           0.007      0.004
+===========  ==============  ==============  =========  ==================================
+
+A top level that checks the partition's memories from outside sees only
+the views. ``u_row3``'s clock pin trails its earliest input register by
+0.018 ns at ss; hold at its input pins is +1.070 ns at ss and +0.342 ns
+at ff (section 14).
+
+13.4 Power
+----------
+
+The following table gives sign-off's power on the workload at tt by
+kind and group, for revision C and revision D on the same case, bench,
+corner and allowance.
+
+=====================================  ==============  ==============
+Figure (mW)                            Revision C      Revision D
+=====================================  ==============  ==============
+Total                                  158.99          127.65
+Internal                               83.42           51.77
+Switching                              15.39           15.71
+Leakage                                0.18            0.18
+Clock network                          18.57           18.56
+Sequential                             24.95           24.97
+Combinational                          5.50            5.60
+Memories, with 60.00 of allowance      109.96          78.52
+Of that, memory clock pins             49.71           18.27
+=====================================  ==============  ==============
+
+Each gated ``clk0`` pin takes 1.040 mW against 2.485 mW, and each tied
+``clk1`` pin none. The previous-turn banks' four pins keep 2.485 mW each.
+
+13.5 Results
+------------
+
+The following table compares revision D with revision C at the same
+clock.
+
+=================================  ====================  =====================
+Figure                             Revision C (C2)       Revision D (D2)
+=================================  ====================  =====================
+Power, workload at tt (mW)         159.0                 127.65 (-19.7%)
+Synthesized cells                  23,701                23,691
+Cell area, routed (um2)            432,589               427,275
+Total wire length (um)             2,354,690             2,356,019
+Setup, ss (ns)                     +0.433                +0.341
+Hold, ff (ns)                      +0.125                +0.106
+``clk`` insertion, ss (ns)         3.475                 3.373
+=================================  ====================  =====================
+
+The worst setup path is inside ``u_kernel_bump`` at ss, and the worst
+hold path runs from ``u_row_window.row_addr[6]`` into
+``u_noise_estimator.addr8[6]`` at ff. The spare cells are revision C's
+1,353, with the farthest drive-1 gate 88.2 um from a spare buffer.
+
+14 Open items
 =============
 
 * The ``sdc`` check of sign-off cannot hold revision B's tighter budgets
@@ -982,11 +1112,24 @@ farthest drive-1 gate lies 92.1 um.
 * The Liberty models of the 100 MHz grade and of revision B at 100 MHz
   lie up to 11.1 ps above the timer at ss on two arcs, against the same
   10 ps bound (section 11.1).
+* In revision D, ``u_row3``'s gated clock pin trails its earliest input
+  register, a register shared with ``u_row2`` and ``u_row4``, by
+  0.018 ns at ss and 0.022 ns at ff, against the rule that no gated
+  pin trails its registers. Hold at its input pins is +1.070 ns at ss
+  and +0.342 ns at ff. The pads ahead of the gates are judged on
+  estimates, which differed from extraction by up to 0.06 ns (runs D1,
+  D2).
+* In revisions C and D, 415 memory input pins are driven by cells of
+  placement's repair, on the address, select and data nets that one
+  register drives into several memories. Revision D adds no cell to
+  them from the clock tree on.
+* Revision D's surviving mutant 9 is proved harmless only with the
+  reset changing as ``clk`` rises (run D2).
 * The partition carries no metal fill, so the top level fills around it.
 * Both revisions are delivered until the move of the capture block is
   approved.
 
-14 Results by level
+15 Results by level
 ===================
 
 This section gives the targets of each level against its measured
@@ -996,7 +1139,7 @@ measured on the same parasitics as sign-off's since release 1.1. Those
 of release 1.0 were measured on the layout tool's extraction, which gave
 up to 40 ps less insertion at ss (section 5).
 
-14.1 Revisions A and B
+15.1 Revisions A and B
 ----------------------
 
 Revisions A and B run at 90 MHz, each in both modes (``func``,
@@ -1110,7 +1253,7 @@ budgets on R10's database). The own figures of revision B (scan shift,
 reset, clock figures, pin check, timing, budgets, spares) come from the
 targets of ``make signoff-revb-own`` on the database that B4 signed off.
 
-14.2 Metal revisions A1 and B1
+15.2 Metal revisions A1 and B1
 ------------------------------
 
 Metal revision 1 is made in metal only on 20 spare cells, as revision A1
@@ -1192,7 +1335,7 @@ The picture shows revision A1 (release 1.3, run R14's build) with the
 20 used spares in cyan: c03 beside the event FIFO, and c18, c19 and c20
 along the register bridge and the configuration registers.
 
-14.3 Levels at 100 MHz
+15.3 Levels at 100 MHz
 ----------------------
 
 The following table gives the targets of the two levels at 100 MHz
@@ -1306,7 +1449,7 @@ The picture shows revision B at 100 MHz (run H1, ``make revb100-eco``):
 the grade's layout with the event pins and their wires on the lower
 third of the west edge.
 
-15 Release history
+16 Release history
 ==================
 
 The following table gives each release with its commit and its main

@@ -1464,3 +1464,165 @@ Spares                          reach of section 14.6
 Power, cells, wire length       reported against revision A's (158.6 mW and
                                 23,680 cells at tt on the workload)
 ==============================  ================================================
+
+15 Revision D
+=============
+
+15.1 Purpose
+------------
+
+Revision D is revision C with its power on the workload at tt lowered by
+at least 15%, from 159.0 mW to 135 mW or less, at the same function,
+latency, clocks, modes, budgets, outline, floorplan, pins and spare rule.
+It is a new layout from synthesis at 11.111 ns, not an ECO. rtl/ stays
+as released: revision D synthesizes metal revision 1's patched RTL with
+a patch of its own (``eco/revd/``), and ``KCOLS`` stays 7. The bench,
+the cases and the activity setup are revision C's. The workload case is
+the same file (``stim.hex`` MD5 2bd0d36961291f633e038418d9a7ea2f), at
+the same corner and with the same 6 mW allowance for each memory.
+
+15.2 Power of revision C
+------------------------
+
+Revision C's power was measured on its signed-off database (run C2)
+before any change. The following table gives sign-off's figures. The
+memory group holds each memory's Liberty power and the allowance of
+6 mW for each of the ten.
+
+=========================  ==========
+Figure                     mW
+=========================  ==========
+Total                      158.99
+Internal                   83.42
+Switching                  15.39
+Leakage                    0.18
+Clock network              18.57
+Sequential                 24.95
+Combinational              5.50
+Memories                   109.96
+Of that, allowance         60.00
+=========================  ==========
+
+The per-instance power of sign-off's report, summed by unit
+(``make power-breakdown``), is given in the following table. Cells with
+flat names from synthesis and repair are put in the unit whose nets
+they share, and the clock network is every buffer, inverter and gate
+from ``clk`` and ``reg_clk`` to the register and memory clock pins.
+
+========================  ======  ==========
+Unit                      Cells   mW
+========================  ======  ==========
+Memories (Liberty)        10      49.96
+Clock network             832     18.57
+``u_row_window``          3,927   6.65
+``u_resampler``           3,701   5.12
+``u_kernel_bump``         6,616   4.96
+``u_kernel_pit``          6,259   4.94
+``u_config_regs``         3,081   3.01
+``u_noise_estimator``     1,344   2.16
+``u_threshold``           1,272   1.58
+``u_event_fifo``          3,901   0.51
+``u_reg_bridge``          855     0.46
+Other units and spares               1.08
+========================  ======  ==========
+
+Of the memories' 49.96 mW, 49.71 mW is the internal power of their
+twenty clock pins. Every pin toggles at 180 Mtransitions/s, and the
+view charges 13.808 pJ for each transition in every select state, so
+each pin costs 2.485 mW whether or not its port is selected. Port 0 of
+the row-buffer and noise-state memories is selected in 41.9% of the
+workload's cycles, port 0 of the previous-turn banks in 47.9% and their
+port 1 in 23.9%, and port 1 of the other eight never. The clock pins
+are thus the largest single cause, and the rest of the logic, clock
+network included, is about 49 mW.
+
+15.3 Memory clocks
+------------------
+
+The wrapper ``sram_512x32`` states which ports an instance uses. Port 1
+of the eight single-port memories has no clock (``clk1`` tied low,
+``csb1`` high, ``addr1`` at 0), which saves 19.9 mW by the view. Port 0
+of those eight takes its clock through a ``clock_gate`` enabled by
+``p0_en``, the register that also drives ``csb0``. ``p0_en`` changes at
+a rising edge and holds the select of the next edge, and the gate's
+latch is open while ``clk`` is low, so a cycle whose edge is selected
+passes with both its edges, and every other edge is stopped. The read
+of a passed cycle is captured half a cycle after its falling edge, at
+the next rising edge, as in section 12.4, and no unit reads a memory
+output later than that. In ``shift`` the gate is open through
+``scan_mode``. The property that a selected port always sees its edge
+is proved on the wrapper, and fails on a copy whose gate takes the
+write enable.
+
+Both ports of the previous-turn banks stay on the free clock. Their
+clock pins are the farthest ``clk`` sinks, and a gate there would put
+the latest branch past the 3.5 ns limit for 2.5 mW (review finding 59).
+
+15.4 Clock
+----------
+
+The tree is revision C's (section 14.4) with one addition for the gated
+memories. Each memory's gate is drawn beside its ``clk0`` pin, and the
+registers that drive its ``addr0``, ``wmask0``, ``din0``, ``csb0`` and
+``web0`` move below a second ``sdlclkp`` with its enable tied high. Both
+gates hang from the end of one chain of the trunk, so the registers come
+one gate and their tree below the chain end and the pin one gate below
+it, and the pin never trails its registers (review finding 61). A
+register that drives several memories goes with the first of them. A
+delay cell of about 0.25 ns ahead of the memory's gate, and a weaker
+gate, then bring the pin up to 0.03 ns before its earliest register,
+which keeps the skew within the limit. After global route each pad is
+checked again on the routes, with the estimate taken from the slow
+corner's extraction rules, and a pad whose pin is not 0.03 ns ahead of
+its earliest register comes out. Memory input nets are held from the
+clock tree on, so that neither timing repair nor the router's repair
+adds a cell to them.
+
+The structure was settled by a trial through clock-tree synthesis and
+global route (run D1), accepted at an insertion at ss of 3.43 ns or
+less (review finding 60). The following table gives the adopted
+structure's trial and the routed level.
+
+================================  ==============  ==============
+Figure                            Trial           Routed
+================================  ==============  ==============
+``clk`` insertion, ss (ns)        3.240           3.373
+Skew, ss (ns)                     0.433           0.546
+``clk`` insertion, ff (ns)        1.274           1.256
+Skew, ff (ns)                     0.219           0.250
+Port registers to mean, ss (ns)   0.077           0.217
+Gated pin less earliest register  -0.028          +0.018
+at ss (ns)
+Hold at ff, memory inputs (ns)    +0.201          +0.175
+================================  ==============  ==============
+
+The routed tree is 0.133 ns later at ss than the trial's estimate, and
+``u_row3``'s pin trails its earliest input register by 0.018 ns at ss
+and 0.022 ns at ff. That register's arrival is the earliest of
+``u_row2``, ``u_row3`` and ``u_row4`` alike, so it is a register they
+share, which hangs below the matching gate of the first memory it
+drives. Hold at that memory's input pins
+is +1.070 ns at ss and +0.342 ns at ff. This is a miss of the rule of
+review finding 61, listed in the open items. The worst hold at ff on a
+memory input pin, +0.175 ns, is on ``u_prev_odd``, which is not gated.
+
+15.5 Logic
+----------
+
+After the memory clocks the logic and its clock network are about
+49 mW of the total, against a goal that the memory clocks alone meet
+with about 7 mW to spare. No register bank was gated and no cell sized
+down in this revision. The breakdown names the candidates for a later
+one: the clock network (18.6 mW, of which 10.7 mW is switching on its
+wires), and ``u_config_regs``, whose 3.0 mW is almost all internal
+power of registers loaded only at a commit.
+
+15.6 Sign-off
+-------------
+
+Revision D is signed off by its own configuration, which includes its
+locked limits: revision C's targets of section 14.7 and a power of
+135 mW or less on the workload at tt (sign-off's ``power_mw`` goal).
+Revision D's RTL is proved equal to revision C's patched RTL with the
+16 clock pins of the eight single-port memories as the only
+differences, and the netlists equal to revision D's RTL.

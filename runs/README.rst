@@ -134,6 +134,14 @@ R17   a418531     release 1.6, clean     +0.780,   0         +0.122,   -        
                   and B1 fail on the     +0.171,             +0.090,
                   open slew item         +0.165,             +0.090,
                                          +0.432              +0.125
+K1    66a08ca     stages keyed on        -         -         -         -            -      -            ``stage_keys_k1.rst``
+                  content, check and
+                  fault
+D1    trial       rev. D clock trial,    +0.14     0         +0.15     0            -      -            ``revd_d1.rst``
+                  global route, four
+                  attempts
+D2    bec4466     rev. D GDS and         +0.341    0         +0.106    0            0      427,275      ``revd_d2.rst``
+                  sign-off, --record
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 R17 gives the figures of A, B, A1, B1, the grade, revision B at
@@ -141,6 +149,11 @@ R17 gives the figures of A, B, A1, B1, the grade, revision B at
 adopted arrangement, and its hold is the repair's margin at that stage.
 C1 ran from commits that were not yet made, with the trial's spare
 plan, so it carries no commit. C2's area is sign-off's cell area.
+
+D1's slacks are those after the tree on the placement estimate in
+attempt 4, and it ran from commits that were not yet made. D2's first
+layout was routed at b8b7d30, and the one recorded at bec4466's content
+adds the pad check on global routes; its area is sign-off's cell area.
 
 F1 and F2 ran at ``KCOLS`` = 5 from scratch copies of the flow scripts
 before the outline and pin scripts were committed, so they carry no
