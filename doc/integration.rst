@@ -1484,7 +1484,24 @@ Release  Commit          Setup, func, ss  Hold, ff (ns)    clk insertion, skew  
                          (revision C)     (revision C)     (revision C)          with metal revision 1 in base logic,
                                                                                  signed off (C1, C2, R17); the other
                                                                                  six levels as 1.5
+1.7      bec4466         +0.341           +0.106           3.373, 0.546          revision D, gated memory clocks,
+                         (revision D)     (revision D)     (revision D)          127.65 mW against 159.0, signed off
+                                                                                 (D1, D2, R18); the other seven
+                                                                                 levels as 1.6
 =======  ==============  ===============  ===============  ====================  ====================================
+
+Release 1.7 is commit bec4466. It adds revision D, the level
+``defect_detector_revd``: revision C with the clock of every memory
+port edge that does no access stopped, which lowers the power on the
+workload at tt from 159.0 to 127.65 mW (specification, section 15). The
+eight single-port memories have no port-1 clock and a clock gate on
+port 0, and the previous-turn banks keep both clocks. Run D1 tried the
+clock structure in four attempts after global route, and run D2 laid
+the level out and signed it off with ``--record``. Run R18 rebuilt all
+eight levels from a fresh clone of bec4466 with ``--release``. The DEFs
+of the seven earlier levels equal release 1.6's, and revision D's
+equals run D2's (``11238b21533708ed517a942700b78865``). The stage rules
+now rebuild on the content of their inputs (run K1).
 
 Release 1.6 is commit a418531. It adds revision C, the level
 ``defect_detector_revc``: a new layout from synthesis of metal revision

@@ -142,10 +142,18 @@ D1    trial       rev. D clock trial,    +0.14     0         +0.15     0        
                   attempts
 D2    bec4466     rev. D GDS and         +0.341    0         +0.106    0            0      427,275      ``revd_d2.rst``
                   sign-off, --record
+R18   bec4466     release 1.7, clean     +0.780,   0         +0.122,   -            0      -            ``signoff_r18.rst``
+                  clone, --release; A,   +0.753,             +0.120,
+                  B, both 100 MHz        +0.606,             +0.122,
+                  levels, C and D pass,  +0.608,             +0.120,
+                  A1 and B1 fail on the  +0.171,             +0.090,
+                  open slew item         +0.165,             +0.090,
+                                         +0.432,             +0.125,
+                                         +0.341              +0.106
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 R17 gives the figures of A, B, A1, B1, the grade, revision B at
-100 MHz and revision C in that order. C1's slacks are those after the tree on the placement estimate in the
+100 MHz and revision C in that order, and R18 those and revision D's. C1's slacks are those after the tree on the placement estimate in the
 adopted arrangement, and its hold is the repair's margin at that stage.
 C1 ran from commits that were not yet made, with the trial's spare
 plan, so it carries no commit. C2's area is sign-off's cell area.
