@@ -872,12 +872,21 @@ module defect_detector_tb;
       reg_start(1'b0, target, 32'h0);
       reg_wait_ack(ACK_LIMIT, data);
       reg_finish();
-    end else begin
+    end else if (trial % 4 == 1) begin
       reg_start(1'b0, ADDR_ID, 32'h0);
       reg_wait_ack(ACK_LIMIT, data);
       reg_finish();
       if (data !== ID_VALUE)
         fail($sformatf("first access after reg_rst_n: ID read 0x%08h", data));
+      reg_read(target, data);
+    end else begin
+      // The clk domain ran on through reg_rst_n, so core_in_reset reads 0
+      reg_start(1'b0, ADDR_BRIDGE, 32'h0);
+      reg_wait_ack(ACK_LIMIT, data);
+      reg_finish();
+      if (data !== 32'h0)
+        fail($sformatf("first access after reg_rst_n: BRIDGE read 0x%08h, expected 0x00000000", data));
+      expect_reg(ADDR_ID, ID_VALUE, "after reg_rst_n");
       reg_read(target, data);
     end
 
