@@ -250,6 +250,62 @@ $(REVD_SRC)/.applied: $(M1_SRC)/.applied $(REVD_PATCHES)
 	rm -rf build/revd/stage
 	touch $@
 
+# ------------------------------------------------------------
+# Register bridge mend: patched copies of each level's RTL
+# ------------------------------------------------------------
+
+# The layouts keep the RTL that they were synthesized from, and the mend
+# of eco/bridge/ reaches their routed databases as a metal-only change
+# (flow/reset_mend.tcl, eco/bridge/change.txt). Bench, gate-level bench
+# and equivalence judge them against the mended RTL: bridge-src copies
+# the RTL of revision A (rtl/), of metal revision 1 and of revision D,
+# applies every eco/bridge/*.patch in sorted order, and writes each
+# level's design file with its RTL from the copy. Only files whose
+# content changed get a new date.
+BRIDGE_DIR     = build/bridge
+BRIDGE_PATCHES = $(sort $(wildcard eco/bridge/*.patch))
+
+.PHONY: bridge-src
+
+# $(1): copy, $(2): RTL folder, $(3): what that folder is built by
+define bridge_copy
+$(BRIDGE_DIR)/$(1)/.applied: $(3) $(BRIDGE_PATCHES) $(wildcard $(2)/*.v)
+	rm -rf $(BRIDGE_DIR)/$(1)/stage
+	mkdir -p $(BRIDGE_DIR)/$(1)/stage $(BRIDGE_DIR)/$(1)/rtl
+	cp -r $(2) $(BRIDGE_DIR)/$(1)/stage/rtl
+	for patch in $(BRIDGE_PATCHES); do \
+	    patch -s -p1 -d $(BRIDGE_DIR)/$(1)/stage < $$$$patch || exit 1; \
+	done
+	rsync -rl --checksum --delete $(BRIDGE_DIR)/$(1)/stage/rtl/ $(BRIDGE_DIR)/$(1)/rtl/
+	rm -rf $(BRIDGE_DIR)/$(1)/stage
+	touch $$@
+endef
+
+$(eval $(call bridge_copy,a,rtl,))
+$(eval $(call bridge_copy,m1,$(M1_SRC)/rtl,$(M1_SRC)/.applied))
+$(eval $(call bridge_copy,revd,$(REVD_SRC)/rtl,$(REVD_SRC)/.applied))
+
+# $(1): level, $(2): its design file, $(3): the copy of its RTL
+define bridge_design
+$(BRIDGE_DIR)/$(1)/design.json: $(2) $(BRIDGE_DIR)/$(3)/.applied eco/bridge/design_file.py
+	$(PYTHON) eco/bridge/design_file.py $(2) $(BRIDGE_DIR)/$(3)/rtl $$@
+	touch $$@
+endef
+
+$(eval $(call bridge_design,a,design.json,a))
+$(eval $(call bridge_design,100mhz,design_100mhz.json,a))
+$(eval $(call bridge_design,m1,$(M1_SRC)/design.json,m1))
+$(eval $(call bridge_design,revc,design_revc.json,m1))
+$(eval $(call bridge_design,revd,design_revd.json,revd))
+
+$(M1_SRC)/design.json: $(M1_SRC)/.applied ;
+
+BRIDGE_DESIGNS = $(addprefix $(BRIDGE_DIR)/,$(addsuffix /design.json,a 100mhz m1 revc revd))
+
+bridge-src: $(BRIDGE_DESIGNS)
+
+include tools/bridge.mk
+
 m1-bench: m1-src
 	signoff run $(A1_CONFIG) --only lock,design,bench --out build/signoff/m1-bench
 

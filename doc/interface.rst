@@ -51,6 +51,10 @@ Metal revision 1 adds ``REVISION`` at address 0x02 and bit 7
 ``fifo_full`` of ``STATUS``, marked below. Releases 1.0 and 1.1 have
 neither, so they read 0 at address 0x02 and in ``STATUS`` bit 7 and
 ignore writes there. Address 0x03 is unlisted in every release.
+After ``rst_n`` rises, ``BRIDGE.core_in_reset`` reads 1 for up to three
+``clk`` cycles and then three ``reg_clk`` cycles, while samples are
+accepted from the third ``clk`` edge. It follows the clk domain alone:
+``reg_rst_n`` does not change it.
 
 =======  ================  =======  ========  ==========  ===============================================
 Address  Name              Access   Domain    Reset       Fields
@@ -85,7 +89,13 @@ k mod 4 of register ``*_COEF0`` + k / 4, bits 8 x (k mod 4) + 7 down to
 ``KCOLS`` 3, 5 or 7). Bytes above the last coefficient read 0.
 
 The following table gives the ``STATUS`` bits. Sticky bits are cleared by
-writing 1.
+writing 1. Each is set at a ``clk`` edge soon after its cause:
+``long_turn`` and ``field_overrun`` at the second edge after the one that
+samples the sample at the pins, ``step_error`` at the first edge after the
+one that samples the start of field that loads ``ARC_STEP``, ``short_row``
+at the sixth edge after the one that samples the sample that ends the row,
+``drop`` at the second edge after the offer of the record, and
+``fifo_full`` at the first edge after the FIFO comes to hold 16 records.
 
 ===  ==================  ======  =====================================================
 Bit  Name                Access  Set when
@@ -106,7 +116,8 @@ than nine records ahead only then (specification, section 2.7). Bit 7
 therefore shows back-pressure that has filled the FIFO.
 
 Values outside the stated ranges of ``TURN_SAMPLES``, ``FIELD_TURNS`` and
-``GRID_COLS`` give unspecified records but never stop the stream.
+``GRID_COLS`` give unspecified records, ``STATUS`` and ``DROPS`` but never
+stop the stream.
 
 3 Register-port protocol
 ========================
@@ -121,7 +132,9 @@ them until ``reg_ack`` rises, then lowers ``reg_req``. The partition lowers
 Accesses to 0x00 and 0x01 complete in the reg_clk domain, with
 ``reg_ack`` rising at the edge after the one that samples ``reg_req``
 high. Every other access, ``REVISION`` included, crosses to the clk
-domain and back. The port samples ``reg_req`` from the third ``reg_clk``
+domain and back. With ``rst_n`` high, ``reg_ack`` of a clk-domain
+access rises within four ``reg_clk`` cycles and four ``clk`` cycles after
+the edge that samples ``reg_req``. The port samples ``reg_req`` from the third ``reg_clk``
 edge after ``reg_rst_n`` rises, so no acknowledge rises before the
 fourth.
 
@@ -168,8 +181,8 @@ access                                        effect is lost with the reset of t
 ``reg_rst_n`` falling during an access        ``reg_ack`` falls, the access is abandoned and may or may not
                                               have taken effect; no other register changes, and the written
                                               register holds its old value or the result of the write
-Both resets falling during a clk-domain       The access is abandoned and never acknowledged; once both resets
-access                                        end, every clk-domain register holds its reset value until a new
+Both resets low together during a             The access is abandoned and never acknowledged; once both resets
+clk-domain access                             end, every clk-domain register holds its reset value until a new
                                               access writes it
 Access in the first cycle after either        Completes normally (clk-domain accesses after the crossing)
 reset ends

@@ -72,7 +72,9 @@ j = 0, 1, ... . N is the programmed number of samples per turn
 
 * Samples with j >= N are ignored, and ``STATUS.long_turn`` is set.
 * Turns with t >= ``FIELD_TURNS`` are ignored up to the next start of
-  field, and ``STATUS.field_overrun`` is set.
+  field, and ``STATUS.field_overrun`` is set once, by the first sample of
+  turn ``FIELD_TURNS``. That sample still ends the last turn, and no
+  sample of an ignored turn sets ``long_turn``.
 * A turn that ends with fewer than N samples is short. Its row is cut as
   described in section 2.3.
 * Samples before the first start of field after reset are ignored.
@@ -234,8 +236,8 @@ Total                                          14
 
 A record written into an empty FIFO goes straight into the output register.
 The last pixel of a field is issued one cycle after its sample, so the
-windows that hold it have 15 cycles. Each record ahead in the FIFO adds one
-cycle while ``evt_ready`` is high. The requirement is 24 cycles without
+windows that hold it have 15 cycles. Each record still held at the end of
+the cycle of the offer adds one cycle while ``evt_ready`` is high. The requirement is 24 cycles without
 back-pressure, so a record is admitted only while at most nine records are
 ahead of it.
 
@@ -326,6 +328,9 @@ Clock        Period (func)   Period (shift)   Domain
 ``reg_clk``  40 ns           40 ns            register-port side of bridge
 ===========  ==============  ===============  ===============================
 
+``clk`` may run at any period from its rated one to 40 ns, at any phase
+and ratio to ``reg_clk``.
+
 Each domain has its own active-low reset, asserted asynchronously and
 released through ``reset_sync`` after two edges of its clock.
 
@@ -349,7 +354,11 @@ of the reg_clk domain alone leaves it as it is.
 
 The bridge uses a four-phase level handshake in each direction across the
 two clocks, through a two-flop synchronizer each way, so either side can
-reset alone and the pair recovers. The reg_clk side holds address, write
+reset alone and the pair recovers. The two reg_clk-side synchronizers, of the
+acknowledge and of the clk domain's run status, have no reset: a reset of
+the reg_clk domain alone leaves them showing the clk domain as it is, and
+each follows its source, which ``rst_n`` clears, two ``reg_clk`` edges
+later. The reg_clk side holds address, write
 data and write enable in registers that have no reset and load only when a
 new request starts with the synchronized acknowledge low, so they stay
 stable through a ``reg_rst_n`` pulse. The clk-side read-data register has
@@ -1011,6 +1020,9 @@ Clock        Period (func)   Period (shift)   Domain
 ``clk``      10.0 ns         40 ns            datapath, memories, config
 ``reg_clk``  40 ns           40 ns            register-port side of bridge
 ===========  ==============  ===============  ===============================
+
+``clk`` may run at any period from 10 ns to 40 ns, at any phase and ratio
+to ``reg_clk``.
 
 Insertion delay must stay within 3.5 ns and skew within 0.6 ns for both
 clocks at every corner, and the registers at the ports within 0.5 ns of

@@ -3,10 +3,13 @@
 # ------------------------------------------------------------
 
 include = "signoff/defect_detector.limits.toml"
-design  = "design.json"
+# RTL and netlist are the register bridge mend's (make bridge-src,
+# eco/bridge/): the design file is the level's with its RTL from the
+# mended copy, and synth is that RTL synthesized, the reference of equiv
+design  = "build/bridge/a/design.json"
 
 [files]
-synth = "build/synth/defect_detector.v"
+synth = "build/bridge/a/synth/defect_detector.v"
 def   = "build/flow/results/sky130hd/defect_detector/base/6_final.def"
 gds   = "build/flow/results/sky130hd/defect_detector/base/6_final.gds"
 

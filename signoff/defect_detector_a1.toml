@@ -5,7 +5,10 @@
 # The change's RTL, model and bench are the patched copy that make
 # writes from eco/m1/
 include = "signoff/defect_detector.limits.toml"
-design  = "build/m1/src/design.json"
+# RTL and netlist are the register bridge mend's (make bridge-src,
+# eco/bridge/): the design file is the level's with its RTL from the
+# mended copy, and synth is that RTL synthesized, the reference of equiv
+design  = "build/bridge/m1/design.json"
 
 # The layout folder; an attempt on the occupancy tap is timed with
 # -D layout=build/m1/attempts/NAME (make metal-attempt-NAME-signoff)
@@ -13,7 +16,7 @@ design  = "build/m1/src/design.json"
 layout = "build/flow/results/sky130hd/defect_detector/a1"
 
 [files]
-synth = "build/m1/synth/defect_detector.v"
+synth = "build/bridge/m1/synth/defect_detector.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 

@@ -8,10 +8,13 @@
 # The first port entry that matches binds, so revision B's budgets are
 # included ahead of the locked ones of revision A
 include = ["signoff/defect_detector_revb.ports.toml", "signoff/defect_detector.limits.toml"]
-design  = "build/m1/src/design.json"
+# RTL and netlist are the register bridge mend's (make bridge-src,
+# eco/bridge/): the design file is the level's with its RTL from the
+# mended copy, and synth is that RTL synthesized, the reference of equiv
+design  = "build/bridge/m1/design.json"
 
 [files]
-synth = "build/m1/synth/defect_detector.v"
+synth = "build/bridge/m1/synth/defect_detector.v"
 def   = "build/flow/results/sky130hd/defect_detector/b1/6_final.def"
 gds   = "build/flow/results/sky130hd/defect_detector/b1/6_final.gds"
 

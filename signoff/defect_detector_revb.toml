@@ -5,10 +5,13 @@
 # The first port entry that matches binds, so revision B's budgets are
 # included ahead of the locked ones of revision A
 include = ["signoff/defect_detector_revb.ports.toml", "signoff/defect_detector.limits.toml"]
-design  = "design.json"
+# RTL and netlist are the register bridge mend's (make bridge-src,
+# eco/bridge/): the design file is the level's with its RTL from the
+# mended copy, and synth is that RTL synthesized, the reference of equiv
+design  = "build/bridge/a/design.json"
 
 [files]
-synth = "build/synth/defect_detector.v"
+synth = "build/bridge/a/synth/defect_detector.v"
 def   = "build/flow/results/sky130hd/defect_detector/revb/6_final.def"
 gds   = "build/flow/results/sky130hd/defect_detector/revb/6_final.gds"
 

@@ -6,10 +6,13 @@
 # level's own limits hold revision B's budgets, so no port entries go
 # ahead of them here.
 include = "signoff/defect_detector_revb_100mhz.limits.toml"
-design  = "design_100mhz.json"
+# RTL and netlist are the register bridge mend's (make bridge-src,
+# eco/bridge/): the design file is the level's with its RTL from the
+# mended copy, and synth is that RTL synthesized, the reference of equiv
+design  = "build/bridge/100mhz/design.json"
 
 [files]
-synth = "build/grade/synth/defect_detector.v"
+synth = "build/bridge/100mhz/synth/defect_detector.v"
 def   = "build/grade/flow/results/sky130hd/defect_detector/revb/6_final.def"
 gds   = "build/grade/flow/results/sky130hd/defect_detector/revb/6_final.gds"
 

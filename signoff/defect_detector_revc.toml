@@ -5,10 +5,13 @@
 # The RTL, model and bench are metal revision 1's patched copy, which
 # make writes from eco/m1/; the design file names them
 include = "signoff/defect_detector_revc.limits.toml"
-design  = "design_revc.json"
+# RTL and netlist are the register bridge mend's (make bridge-src,
+# eco/bridge/): the design file is the level's with its RTL from the
+# mended copy, and synth is that RTL synthesized, the reference of equiv
+design  = "build/bridge/revc/design.json"
 
 [files]
-synth = "build/revc/synth/defect_detector.v"
+synth = "build/bridge/revc/synth/defect_detector.v"
 def   = "build/revc/flow/results/sky130hd/defect_detector/base/6_final.def"
 gds   = "build/revc/flow/results/sky130hd/defect_detector/base/6_final.gds"
 

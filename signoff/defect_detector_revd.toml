@@ -6,10 +6,13 @@
 # copy); the model, bench and cases are metal revision 1's, which make
 # writes from eco/m1/. The design file names them.
 include = "signoff/defect_detector_revd.limits.toml"
-design  = "design_revd.json"
+# RTL and netlist are the register bridge mend's (make bridge-src,
+# eco/bridge/): the design file is the level's with its RTL from the
+# mended copy, and synth is that RTL synthesized, the reference of equiv
+design  = "build/bridge/revd/design.json"
 
 [files]
-synth = "build/revd/synth/defect_detector.v"
+synth = "build/bridge/revd/synth/defect_detector.v"
 def   = "build/revd/flow/results/sky130hd/defect_detector/base/6_final.def"
 gds   = "build/revd/flow/results/sky130hd/defect_detector/base/6_final.gds"
 
