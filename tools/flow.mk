@@ -126,6 +126,9 @@ PLACE_HOOKS   := $(addprefix $(CURDIR)/flow/, place_hooks.tcl region_release.tcl
     common.tcl tie_padding.tcl) $(SPARE_PLAN)
 CTS_HOOKS     := $(addprefix $(CURDIR)/flow/, tie_padding.tcl clock_trunk.tcl clock_balance.tcl memory_pads.tcl post_cts.tcl)
 ROUTE_HOOKS   := $(addprefix $(CURDIR)/flow/, route_layers.tcl antenna_repair.tcl memory_pad_trim.tcl)
+MEND_SCRIPTS  := $(addprefix $(CURDIR)/flow/, reset_mend.tcl route_layers.tcl tie_padding.tcl) $(CURDIR)/tools/metal_route.tcl
+MEND_CHANGE   := eco/bridge/change.txt
+MEND_THREADS  ?= 8
 
 flow-cts:   $(FLOW_RESULTS)/4_cts.odb
 flow-grt:   $(FLOW_RESULTS)/5_1_grt.odb
@@ -141,7 +144,8 @@ $(eval $(call content_key,$(FLOW_KEYS)/4_cts.key,$(FLOW_RESULTS)/3_place.odb $(F
 $(eval $(call content_key,$(FLOW_KEYS)/5_1_grt.key,$(FLOW_RESULTS)/4_cts.odb $(FLOW_KEYS)/4_cts.key $(ROUTE_HOOKS),\
     $(ROUTE_SETTINGS)))
 $(eval $(call content_key,$(FLOW_KEYS)/5_route.key,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_KEYS)/5_1_grt.key,))
-$(eval $(call content_key,$(FLOW_KEYS)/6_final.key,$(FLOW_RESULTS)/5_route.odb $(FLOW_KEYS)/5_route.key,))
+$(eval $(call content_key,$(FLOW_KEYS)/6_final.key,$(FLOW_RESULTS)/5_route.odb $(FLOW_KEYS)/5_route.key \
+    $(MEND_SCRIPTS) $(MEND_CHANGE) $(FLOW_KEYS)/sram_lib.key,MEND_THREADS ECO_SLOW_LIBS ECO_FAST_LIBS LAYPNR))
 $(eval $(call content_key,$(FLOW_KEYS)/6_final_gds.key,$(FLOW_RESULTS)/6_final.def $(FLOW_KEYS)/6_final.key,))
 $(eval $(call content_key,$(FLOW_KEYS)/6_final_png.key,$(FLOW_RESULTS)/6_final.def $(FLOW_KEYS)/6_final.key \
     $(CURDIR)/flow/routed_picture.tcl $(CURDIR)/flow/mark_spares.py,OPENROAD FLOW_LEFS PYTHON))
@@ -158,8 +162,22 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/5_1_grt.key
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/5_route.key
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The register bridge mend (eco/bridge/) is a metal-only change on the
+# routed and filled database, ahead of the final report: every level
+# that starts from this stage's database carries it
 $(FLOW_RESULTS)/6_final.def: $(FLOW_KEYS)/6_final.key
-	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc
+	mv $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill_unmended.odb
+	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	MEND_START=$(FLOW_RESULTS)/6_1_fill_unmended.odb MEND_OUT=$(FLOW_RESULTS)/6_1_fill.odb \
+	MEND_SDC=$(FLOW_RESULTS)/6_1_fill.sdc MEND_CHANGE=$(CURDIR)/$(MEND_CHANGE) MEND_REPORTS=$(FLOW_REPORTS) \
+	MEND_THREADS=$(MEND_THREADS) MEND_ROUTE_HOOK=$(CURDIR)/tools/metal_route.tcl \
+	MEND_SLOW_LIBS="$(ECO_SLOW_LIBS)" MEND_FAST_LIBS="$(ECO_FAST_LIBS)" \
+	MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
+	$(LAYPNR) -exit $(CURDIR)/flow/reset_mend.tcl > $(FLOW_LOGS)/6_mend.log 2>&1 \
+	    || { grep -E '^mend:|ERROR|Error' $(FLOW_LOGS)/6_mend.log; exit 1; }
+	@grep -E '^mend:' $(FLOW_LOGS)/6_mend.log | cut -c 1-200
+	$(FLOW_MAKE) do-6_final.sdc do-6_report
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/6_final_gds.key
 	$(FLOW_MAKE) do-gds
@@ -217,6 +235,9 @@ CLOCK_CORNERS       ?= $(RC_CORNERS)
 CLOCK_MAX_INSERTION ?= 3.5
 CLOCK_MAX_SKEW      ?= 0.6
 CLOCK_REPORTS       ?= $(FLOW_REPORTS)
+# A level checked on another level's flow names its SDC here: FLOW_SDC
+# is a setting of that flow's stages and would rebuild them
+CLOCK_SDC           ?= $(FLOW_SDC)
 SRAM_LIB             = $(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
 
 flow-clock: $(CLOCK_INPUT) $(SRAM_LIB) $(if $(CLOCK_SPEF_DIR),$(foreach c,$(CLOCK_CORNERS),$(CLOCK_SPEF_DIR)/rc_$(c).spef))
@@ -224,7 +245,7 @@ flow-clock: $(CLOCK_INPUT) $(SRAM_LIB) $(if $(CLOCK_SPEF_DIR),$(foreach c,$(CLOC
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	    report=$(CLOCK_REPORTS)/clock_$$corner.rpt; \
-	    FLOW_DB=$(CLOCK_INPUT) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_CORNER=$$corner \
+	    FLOW_DB=$(CLOCK_INPUT) FLOW_SDC=$(abspath $(CLOCK_SDC)) FLOW_CORNER=$$corner \
 	    FLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
 	    FLOW_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/rc_$$corner.spef) \
 	    CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \

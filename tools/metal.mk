@@ -118,9 +118,9 @@ define metal_checks
 	    SCAN_TB_DIR=$(M1_SRC)/tb SCAN_USED=$(FLOW_REPORTS_ROOT)/$(1)/metal_chain.txt
 	$(MAKE) --no-print-directory sim-xcheck-netlist SIM_DIR=$(3) XCHECK_NETLIST=$(FLOW_RESULTS_ROOT)/$(1)/6_final.v
 	$(MAKE) --no-print-directory flow-clock CLOCK_INPUT=$(FLOW_RESULTS_ROOT)/$(1)/6_final.odb \
-	    CLOCK_SPEF_DIR=$(FLOW_REPORTS_ROOT)/$(1) CLOCK_REPORTS=$(FLOW_REPORTS_ROOT)/$(1) FLOW_SDC=$(2)
+	    CLOCK_SPEF_DIR=$(FLOW_REPORTS_ROOT)/$(1) CLOCK_REPORTS=$(FLOW_REPORTS_ROOT)/$(1) CLOCK_SDC=$(2)
 	$(MAKE) --no-print-directory flow-spares SPARES_DB=$(FLOW_RESULTS_ROOT)/$(1)/6_final.odb SPARES_CHANGE=$(M1_ECO)/spares.tcl
-	$(PYTHON) flow/metal_diff.py --liberty $(M1_SLOW_LIB) --old $(FLOW_RESULTS_ROOT)/$(4)/6_final.v --new $(M1_NETLIST) \
+	$(PYTHON) flow/metal_diff.py --liberty $(M1_SLOW_LIB) --old $(FLOW_RESULTS_ROOT)/$(4)/6_final.v --new $(BRIDGE_DIR)/m1/synth/$(TOP).v \
 	    --patched $(FLOW_RESULTS_ROOT)/$(1)/6_final.v --const scan_en=0 --const scan_mode=0 \
 	    --rename $$(awk '{print $$1 "=" $$2}' $(FLOW_REPORTS_ROOT)/$(1)/metal_chain.txt)
 endef
