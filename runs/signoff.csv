@@ -3,7 +3,7 @@ defect_detector,bench_pixel_msps,90.001
 defect_detector,cell_area_um2,431784
 defect_detector,core_area_um2,8.50222e+06
 defect_detector,die_area_um2,8.62856e+06
-defect_detector,excepted_endpoints,2712
+defect_detector,excepted_endpoints,2704
 defect_detector,exceptions,14
 defect_detector,hold_slack_ns,0.121782
 defect_detector,max_delays_ns,71.111
@@ -17,7 +17,7 @@ defect_detector_100mhz,bench_pixel_msps,100
 defect_detector_100mhz,cell_area_um2,430303
 defect_detector_100mhz,core_area_um2,8.50222e+06
 defect_detector_100mhz,die_area_um2,8.62856e+06
-defect_detector_100mhz,excepted_endpoints,2712
+defect_detector_100mhz,excepted_endpoints,2704
 defect_detector_100mhz,exceptions,14
 defect_detector_100mhz,hold_slack_ns,0.08985
 defect_detector_100mhz,max_delays_ns,70
@@ -31,7 +31,7 @@ defect_detector_a1,bench_pixel_msps,90.001
 defect_detector_a1,cell_area_um2,431784
 defect_detector_a1,core_area_um2,8.50222e+06
 defect_detector_a1,die_area_um2,8.62856e+06
-defect_detector_a1,excepted_endpoints,2714
+defect_detector_a1,excepted_endpoints,2706
 defect_detector_a1,exceptions,14
 defect_detector_a1,hold_slack_ns,0.121785
 defect_detector_a1,max_delays_ns,71.111
@@ -46,7 +46,7 @@ defect_detector_b1,bench_pixel_msps,90.001
 defect_detector_b1,cell_area_um2,431003
 defect_detector_b1,core_area_um2,8.50222e+06
 defect_detector_b1,die_area_um2,8.62856e+06
-defect_detector_b1,excepted_endpoints,2714
+defect_detector_b1,excepted_endpoints,2706
 defect_detector_b1,exceptions,14
 defect_detector_b1,hold_slack_ns,0.120494
 defect_detector_b1,max_delays_ns,71.111
@@ -62,7 +62,7 @@ defect_detector_revb,cell_area_um2,431003
 defect_detector_revb,cells_touched,72
 defect_detector_revb,core_area_um2,8.50222e+06
 defect_detector_revb,die_area_um2,8.62856e+06
-defect_detector_revb,excepted_endpoints,2712
+defect_detector_revb,excepted_endpoints,2704
 defect_detector_revb,exceptions,14
 defect_detector_revb,hold_slack_ns,0.120494
 defect_detector_revb,max_delays_ns,71.111
@@ -77,7 +77,7 @@ defect_detector_revb_100mhz,cell_area_um2,429783
 defect_detector_revb_100mhz,cells_touched,66
 defect_detector_revb_100mhz,core_area_um2,8.50222e+06
 defect_detector_revb_100mhz,die_area_um2,8.62856e+06
-defect_detector_revb_100mhz,excepted_endpoints,2712
+defect_detector_revb_100mhz,excepted_endpoints,2704
 defect_detector_revb_100mhz,exceptions,14
 defect_detector_revb_100mhz,hold_slack_ns,0.089819
 defect_detector_revb_100mhz,max_delays_ns,70
@@ -91,7 +91,7 @@ defect_detector_revc,bench_pixel_msps,90.001
 defect_detector_revc,cell_area_um2,432589
 defect_detector_revc,core_area_um2,5.84684e+06
 defect_detector_revc,die_area_um2,5.97551e+06
-defect_detector_revc,excepted_endpoints,2714
+defect_detector_revc,excepted_endpoints,2706
 defect_detector_revc,exceptions,14
 defect_detector_revc,hold_slack_ns,0.124551
 defect_detector_revc,max_delays_ns,71.111
@@ -105,7 +105,7 @@ defect_detector_revd,bench_pixel_msps,90.001
 defect_detector_revd,cell_area_um2,427275
 defect_detector_revd,core_area_um2,5.84684e+06
 defect_detector_revd,die_area_um2,5.97551e+06
-defect_detector_revd,excepted_endpoints,2718
+defect_detector_revd,excepted_endpoints,2710
 defect_detector_revd,exceptions,14
 defect_detector_revd,hold_slack_ns,0.106347
 defect_detector_revd,max_delays_ns,71.111
