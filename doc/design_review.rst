@@ -405,3 +405,30 @@ enable timing from the select register, the passed falling edge and the
 half-cycle read capture, writes, reset, shift through the gates' test
 enable, the equivalence plan, and the comparison on the same case,
 corner and memory allowance.
+
+10 Review of the register bridge mend
+=====================================
+
+The mend of the register bridge (specification, sections 5.2 and 16)
+was checked against the interface notes, the RTL of ``reg_bridge`` and
+the make rules of every level. Three faults were shown, each fixed
+before the sign-off of run R19 (``runs/signoff_r19.rst``), which covers
+all eight levels.
+
+===  ======================================================  ========  ===========================================  ======================================
+No.  Failing case                                            Severity  Fix                                          Covered by
+===  ======================================================  ========  ===========================================  ======================================
+62   ``u_ack_sync``, the reg_clk-side copy of the            High      Both reg_clk-side synchronizers leave the    the bench's ``rst_reg`` run on the
+     acknowledge, is cleared by ``reg_rst_n`` as                       reset; no other reg_clk register holds       mended RTL of each level and on each
+     ``u_core_sync`` is. After a reset of the reg_clk                  clk-domain state                             routed netlist (R19)
+     domain alone, an access can start while the clk
+     side still holds the acknowledge of the one before,
+     and complete on that stale acknowledge
+63   The checks of metal revision B1 passed revision B's     High      The clock report takes its SDC as            own checks of A, B, A1 and B1 with no
+     SDC to the clock report as ``FLOW_SDC``, a setting of             ``CLOCK_SDC``, which no stage key holds      stage of revision A run again (R19)
+     revision A's stage keys, which then rebuilt revision
+     A with revision B's constraints
+64   The metal-only change, routed without the timing        Medium    The change reads the libraries and SDC       the stage's route and antenna check on
+     views, left one pin of each changed net open on                   before it routes                             every level (R19)
+     revision A
+===  ======================================================  ========  ===========================================  ======================================

@@ -20,7 +20,10 @@ until the move of the capture block is approved. The same set of views
 is written for metal revisions A1 and B1, made on revisions A and B
 (section 10). Release 1.4 adds the speed grade at 100 MHz, a layout of
 its own with revision A's outline and pins, and release 1.5 revision B
-at 100 MHz, revision B's ECO on that layout (section 11).
+at 100 MHz, revision B's ECO on that layout (section 11). Every level
+carries the register bridge mend of release 1.8 as a metal-only change
+on its routed database (specification, section 16), and its views are
+written from the mended database.
 
 2 Views
 =======
@@ -467,7 +470,11 @@ from the third ``clk`` edge after ``rst_n`` rises, and processing starts
 at the first start of field after that. The register port samples
 ``reg_req`` from the third ``reg_clk`` edge after ``reg_rst_n`` rises,
 so no acknowledge rises before the fourth. Either domain may be reset
-alone, and the register bridge recovers. An access abandoned by a reset
+alone, and the register bridge recovers. A reset of the reg_clk domain
+alone leaves ``BRIDGE.core_in_reset`` and the bridge's copy of the
+clk-side acknowledge showing the clk domain as it is, so the first
+access after it completes against the true state (register bridge
+mend, specification section 16). An access abandoned by a reset
 may or may not have taken effect, and no register has a side effect on
 read, so the top may repeat it.
 
@@ -971,7 +978,8 @@ keep both clocks free. Outline, floorplan, pins, supplies, budgets,
 modes and spare cells are revision C's. It is a layout of its own from
 synthesis (``make revd-final``, work folder ``build/revd``), signed off
 by ``signoff/defect_detector_revd.toml``. Its figures below come from
-run D2, whose DEF has the MD5 11238b21533708ed517a942700b78865.
+run D2, whose DEF has the MD5 11238b21533708ed517a942700b78865, the
+database before the register bridge mend (section 15.4).
 
 The following picture shows the routed layout of run D2.
 
@@ -1041,8 +1049,10 @@ Clock        Corner          Insertion (ns)  Skew (ns)  Port registers to their 
 
 A top level that checks the partition's memories from outside sees only
 the views. ``u_row3``'s clock pin trails its earliest input register by
-0.018 ns at ss; hold at its input pins is +1.070 ns at ss and +0.342 ns
-at ff (section 14).
+0.017 ns at ss and 0.023 ns at ff on the delivered database (run R19);
+hold at its input pins is +1.067 ns at ss and +0.341 ns at ff. Revision
+D is not signed off while its memory clock report fails on that pin
+(section 14).
 
 13.4 Power
 ----------
@@ -1100,8 +1110,8 @@ hold path runs from ``u_row_window.row_addr[6]`` into
 * The routed netlist of either revision is not proved equal to the RTL
   by the equivalence checker, which gives no answer at the copied clock
   gates. Sign-off's ``equiv`` check proves it equal to the synthesized
-  netlist, and its ``rtl`` check rests 918 of 20,251 compare points on
-  random simulation.
+  netlist, and its ``rtl`` check rests 921 of 20,251 compare points on
+  random simulation (run R19).
 * The Liberty models at ss are up to 11.6 ps pessimistic on some late
   clock-to-output arcs (section 2.4), in all four revisions and in both
   100 MHz levels.
@@ -1114,9 +1124,11 @@ hold path runs from ``u_row_window.row_addr[6]`` into
   10 ps bound (section 11.1).
 * In revision D, ``u_row3``'s gated clock pin trails its earliest input
   register, a register shared with ``u_row2`` and ``u_row4``, by
-  0.018 ns at ss and 0.022 ns at ff, against the rule that no gated
-  pin trails its registers. Hold at its input pins is +1.070 ns at ss
-  and +0.342 ns at ff. The pads ahead of the gates are judged on
+  0.017 ns at ss and 0.023 ns at ff (run R19), against the rule that no
+  gated pin trails its registers. Hold at its input pins is +1.067 ns at
+  ss and +0.341 ns at ff. The memory clock report fails on that pin, the
+  miss has its row in ``signoff/pending``, and revision D is not signed
+  off while the report fails. The pads ahead of the gates are judged on
   estimates, which differed from extraction by up to 0.06 ns (runs D1,
   D2).
 * In revisions C and D, 415 memory input pins are driven by cells of
@@ -1133,8 +1145,14 @@ hold path runs from ``u_row_window.row_addr[6]`` into
 ===================
 
 This section gives the targets of each level against its measured
-results. The figures of runs R10, B4, G4 and H1 are also in
-``runs/signoff.csv``, written by their ``--record``. Clock figures are
+results. Sections 15.1 to 15.3, 12.5 and 13.5 give the figures of the
+runs that signed off the databases of release 1.7. Every delivered
+database is such a database with the register bridge mend, which
+reroutes two nets and changes no cell, and section 15.4 gives run R19's
+figures on the delivered databases of all eight levels. The figures of
+runs R10, B4, G4 and H1 are also in ``runs/signoff.csv``, written by
+their ``--record``, and the excepted endpoints of every level by the
+record run of release 1.8 (``runs/signoff_r19.rst``). Clock figures are
 measured on the same parasitics as sign-off's since release 1.1. Those
 of release 1.0 were measured on the layout tool's extraction, which gave
 up to 40 ps less insertion at ss (section 5).
@@ -1449,6 +1467,45 @@ The picture shows revision B at 100 MHz (run H1, ``make revb100-eco``):
 the grade's layout with the event pins and their wires on the lower
 third of the west edge.
 
+15.4 Every level with the register bridge mend
+----------------------------------------------
+
+Run R19 ran the whole sign-off of the delivered database of every
+level with ``--release`` (``runs/signoff_r19.rst``). Each carries the register
+bridge mend (specification, section 16): in A, C, D and the grade the
+four ``RESET_B`` pins moved to a spare tie cell's HI net on release
+1.7's routed and filled database, which the flow writes bit for bit as
+release 1.7 did, and B, GB, A1 and B1 are their ECOs run again on those.
+The following table gives the main figures. Hold includes the removal
+of resets; clock figures come from the own checks.
+
+============================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                        A           B           A1          B1          G           GB          C           D
+============================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Sign-off, passed              PASS, 30    PASS, 31    FAIL, 30    FAIL, 30    PASS, 31    PASS, 31    PASS, 30    PASS, 30
+Setup, ss (ns)                +0.780      +0.754      +0.606      +0.608      +0.171      +0.165      +0.432      +0.341
+Hold, ff (ns)                 +0.106      +0.106      +0.106      +0.106      +0.090      +0.090      +0.125      +0.106
+``clk`` ins., ss (ns)         3.399       3.400       3.399       3.400       3.303       3.303       3.475       3.373
+``clk`` skew, ss (ns)         0.507       0.507       0.501       0.502       0.362       0.362       0.406       0.546
+Power, tt (mW)                158.6       158.6       -           -           175.4       175.4       159.0       127.65
+IR drop, VPWR                 0.115%      0.115%      0.115%      0.115%      0.119%      0.119%      0.077%      0.071%
+Views, func ss setup (ns)     +0.780      +0.756      +0.606      +0.608      +0.171      +0.165      +0.419      +0.341
+Views, func ff hold (ns)      +0.106      +0.106      +0.106      +0.106      +0.090      +0.090      +0.125      +0.106
+Models at ss (ps)             11.6        11.2        11.6        11.2        11.1        11.1        6.5         6.7
+============================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The views were written from these databases in the project's build of
+the same commit, whose DEFs equal R19's by MD5, and ``make
+views-check`` passed in both modes at ss and ff on every level. The
+excepted endpoints of every level fell by 8 with the mend, since the
+four synchronizer flip-flops' resets now sit on a tie net, and were
+written to ``runs/signoff.csv`` by sign-off's exceptions check with
+``--record`` before R19. The worst hold of A, B, A1 and B1 is the
+removal of the reg_clk domain's reset at ``u_reg_bridge.req_level``,
++0.106 ns at ff, whose net the mend routed anew; their worst hold on
+data is +0.120 to +0.122 ns, as in release 1.7. C's worst hold, into ``din0[23]`` of
+``u_row0``, rests on the memory's typical-only view and is an estimate.
+
 16 Release history
 ==================
 
@@ -1488,7 +1545,21 @@ Release  Commit          Setup, func, ss  Hold, ff (ns)    clk insertion, skew  
                          (revision D)     (revision D)     (revision D)          127.65 mW against 159.0, signed off
                                                                                  (D1, D2, R18); the other seven
                                                                                  levels as 1.6
+1.8      3e9db99         +0.780 / +0.754  +0.106 / +0.106  3.399, 0.507          register bridge mend on all eight
+                                                           (A)                   levels, metal-only on each routed
+                                                                                 database; D not signed off while
+                                                                                 its memory clock report fails (R19)
 =======  ==============  ===============  ===============  ====================  ====================================
+
+Release 1.8 is commit 3e9db99. It mends the register bridge on every
+level (specification, section 16): the reg_clk-side synchronizers of the
+acknowledge and of the clk domain's run status no longer take
+``reg_rst_n``. The RTL patch is ``eco/bridge/``, and each level's
+routed database takes the mend as a metal-only change of four reset
+pins before its final report. Run R19 signed off A, B, C, the grade and
+revision B at 100 MHz, and A1 and B1 fail on their open slew item alone.
+Revision D passes sign-off, but its memory clock report fails on
+``u_row3``, so it is not signed off (section 15.4).
 
 Release 1.7 is commit bec4466. It adds revision D, the level
 ``defect_detector_revd``: revision C with the clock of every memory

@@ -780,8 +780,8 @@ every cell, filler included, in its place, with its master and its
 instance name.
 
 Revisions A and B and their scripts are frozen, so that both rebuild
-exactly as released. A change is therefore made as a metal revision of
-each of them, revisions A1 and B1 for the first change. Its RTL, model,
+exactly as released up to the register bridge mend of section 16. A
+change is therefore made as a metal revision of each of them, revisions A1 and B1 for the first change. Its RTL, model,
 testbench and case changes are patches in ``eco/`` (``eco/m1/`` for
 metal revision 1), which make applies to a copy. They are not committed
 into ``rtl/`` or ``tb/``. Each metal revision is a scripted stage on its
@@ -1609,13 +1609,15 @@ Hold at ff, memory inputs (ns)    +0.201          +0.175
 ================================  ==============  ==============
 
 The routed tree is 0.133 ns later at ss than the trial's estimate, and
-``u_row3``'s pin trails its earliest input register by 0.018 ns at ss
-and 0.022 ns at ff. That register's arrival is the earliest of
+``u_row3``'s pin trails its earliest input register by 0.017 ns at ss
+and 0.023 ns at ff on the delivered database (run R19). That register's arrival is the earliest of
 ``u_row2``, ``u_row3`` and ``u_row4`` alike, so it is a register they
 share, which hangs below the matching gate of the first memory it
 drives. Hold at that memory's input pins
-is +1.070 ns at ss and +0.342 ns at ff. This is a miss of the rule of
-review finding 61, listed in the open items. The worst hold at ff on a
+is +1.067 ns at ss and +0.341 ns at ff. This is a miss of the rule of
+review finding 61. The memory clock report fails on it, the miss has its
+row in ``signoff/pending``, and revision D is not signed off while the
+report fails. The worst hold at ff on a
 memory input pin, +0.175 ns, is on ``u_prev_odd``, which is not gated.
 
 15.5 Logic
@@ -1632,9 +1634,35 @@ power of registers loaded only at a commit.
 15.6 Sign-off
 -------------
 
-Revision D is signed off by its own configuration, which includes its
-locked limits: revision C's targets of section 14.7 and a power of
+Revision D is judged by its own configuration and its own checks, and
+counts as signed off only when both pass; the memory clock report fails
+on ``u_row3`` (section 15.4). The configuration includes its locked
+limits: revision C's targets of section 14.7 and a power of
 135 mW or less on the workload at tt (sign-off's ``power_mw`` goal).
 Revision D's RTL is proved equal to revision C's patched RTL with the
 16 clock pins of the eight single-port memories as the only
 differences, and the netlists equal to revision D's RTL.
+
+16 Register bridge mend
+=======================
+
+Every level carries the mend of section 5.2: the reg_clk-side
+synchronizers of the acknowledge and of the clk domain's run status
+have no reset. Before it, ``reg_rst_n`` cleared both, so the first read
+of ``BRIDGE`` after a reset of the reg_clk domain alone returned
+``core_in_reset`` 1 while the clk domain ran, and a clk-domain access
+could start before the synchronized acknowledge of the one before it
+had fallen.
+
+The mend is a patch (``eco/bridge/``) applied to each level's RTL:
+revision A's in ``rtl/``, metal revision 1's and revision D's. The
+layouts keep the netlists of the RTL before it, and take it as a
+metal-only change on each level's routed and filled database at the
+start of the final stage: the ``RESET_B`` pins of the four synchronizer
+flip-flops move to the HI net of the nearest spare tie cell, and only
+those pins' two nets are routed anew. No cell is added, removed, moved
+or resized. Revision B, revision B at 100 MHz and metal revisions A1
+and B1 start from the mended databases of their revisions. Each level
+is signed off against its mended RTL: bench and gate-level bench,
+equivalence of the routed netlist to the mended RTL synthesized with
+the level's own settings, and the RTL check.

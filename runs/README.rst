@@ -150,10 +150,19 @@ R18   bec4466     release 1.7, clean     +0.780,   0         +0.122,   -        
                   open slew item         +0.165,             +0.090,
                                          +0.432,             +0.125,
                                          +0.341              +0.106
+R19   3e9db99     release 1.8, bridge    +0.780,   0         +0.106,   -            0      -            ``signoff_r19.rst``
+                  mend on every level,   +0.754,             +0.106,
+                  --release; A, B, both  +0.606,             +0.106,
+                  100 MHz levels, C and  +0.608,             +0.106,
+                  D pass, A1 and B1      +0.171,             +0.090,
+                  fail on the open slew  +0.165,             +0.090,
+                  item; D's memory       +0.432,             +0.125,
+                  clock report fails     +0.341              +0.106
 ====  ==========  =====================  ========  ========  ========  ===========  =====  ===========  ===========================
 
 R17 gives the figures of A, B, A1, B1, the grade, revision B at
-100 MHz and revision C in that order, and R18 those and revision D's. C1's slacks are those after the tree on the placement estimate in the
+100 MHz and revision C in that order, and R18 and R19 those and
+revision D's; R19's hold includes the removal of resets. C1's slacks are those after the tree on the placement estimate in the
 adopted arrangement, and its hold is the repair's margin at that stage.
 C1 ran from commits that were not yet made, with the trial's spare
 plan, so it carries no commit. C2's area is sign-off's cell area.
