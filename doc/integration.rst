@@ -470,13 +470,14 @@ from the third ``clk`` edge after ``rst_n`` rises, and processing starts
 at the first start of field after that. The register port samples
 ``reg_req`` from the third ``reg_clk`` edge after ``reg_rst_n`` rises,
 so no acknowledge rises before the fourth. Either domain may be reset
-alone, and the register bridge recovers. A reset of the reg_clk domain
-alone leaves ``BRIDGE.core_in_reset`` and the bridge's copy of the
-clk-side acknowledge showing the clk domain as it is, so the first
-access after it completes against the true state (register bridge
-mend, specification section 16). An access abandoned by a reset
-may or may not have taken effect, and no register has a side effect on
-read, so the top may repeat it.
+alone, with ``reg_rst_n`` held low for the least time of the interface
+specification, section 3, and the register bridge recovers. A reset of
+the reg_clk domain alone leaves ``BRIDGE.core_in_reset`` and the
+bridge's copy of the clk-side acknowledge showing the clk domain as it
+is, so the first access after it completes against the true state
+(register bridge mend, specification section 16). An access abandoned
+by a reset may or may not have taken effect, and no register has a side
+effect on read, so the top may repeat it.
 
 In ``func`` the path from each reset pin is bounded to 11.111 ns without
 clock latency, and has no hold check. In ``shift``, ``scan_mode``

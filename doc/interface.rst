@@ -134,9 +134,10 @@ Accesses to 0x00 and 0x01 complete in the reg_clk domain, with
 high. Every other access, ``REVISION`` included, crosses to the clk
 domain and back. With ``rst_n`` high, ``reg_ack`` of a clk-domain
 access rises within four ``reg_clk`` cycles and four ``clk`` cycles after
-the edge that samples ``reg_req``. The port samples ``reg_req`` from the third ``reg_clk``
-edge after ``reg_rst_n`` rises, so no acknowledge rises before the
-fourth.
+the edge that samples ``reg_req``. The port samples ``reg_req`` from the
+third ``reg_clk`` edge after ``reg_rst_n`` rises, so no acknowledge rises
+before the fourth. ``reg_rst_n`` stays low for at least three ``clk``
+cycles.
 
 4 Event bus
 ===========

@@ -1648,11 +1648,7 @@ differences, and the netlists equal to revision D's RTL.
 
 Every level carries the mend of section 5.2: the reg_clk-side
 synchronizers of the acknowledge and of the clk domain's run status
-have no reset. Before it, ``reg_rst_n`` cleared both, so the first read
-of ``BRIDGE`` after a reset of the reg_clk domain alone returned
-``core_in_reset`` 1 while the clk domain ran, and a clk-domain access
-could start before the synchronized acknowledge of the one before it
-had fallen.
+have no reset.
 
 The mend is a patch (``eco/bridge/``) applied to each level's RTL:
 revision A's in ``rtl/``, metal revision 1's and revision D's. The
